@@ -1,0 +1,53 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of Polegate-DFC
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+
+include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
+# Function at both levels
+# ----------------------------------------------------------------------------
+
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: function function-core function-tile
+
+function: function-tile function-core
+
+function-core:
+	$(SIGNOFF) run signoff/dfc_core.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/function_core
+
+function-tile:
+	$(SIGNOFF) run signoff/dfc_tile.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/function_tile
+
+# ----------------------------------------------------------------------------
+# Constraints before routing
+# ----------------------------------------------------------------------------
+
+.PHONY: early early-tile early-core
+
+early: early-tile early-core
+
+early-tile: tile-place
+	$(SIGNOFF) run signoff/dfc_tile.toml -j $(SIGNOFF_JOBS) --early build/dfc_tile/results/3_place.odb
+
+early-core: core-synth
+	$(SIGNOFF) run signoff/dfc_core.toml -j $(SIGNOFF_JOBS) --early build/dfc_core/results/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci all
+
+ci: function early check-floorplan-tile
+
+all: tile-final core-place

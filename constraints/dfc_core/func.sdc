@@ -1,0 +1,133 @@
+# ============================================================================
+# func.sdc
+# Core constraints in functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 889  [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The implementation flow sets SCAN_CONTROLS_FREE, so that one constraint set
+# closes both modes and shift paths get hold repair.
+if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
+  # scan shift off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  # reset synchronizers in use in functional mode
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+# Timing views are written without the driver, because the timing model would
+# add its delay to every arc of the clock ports.
+if {![info exists ::env(VIEWS_WITHOUT_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+set core_outside [at_mean_arrival clk]
+set apb_outside  [at_mean_arrival pclk]
+
+# ----------------------------------------------------------------------------
+# clk: link ports (west fwd_in and grad_out, east fwd_out and grad_in)
+# ----------------------------------------------------------------------------
+
+set link_inputs [get_ports {fwd_in_valid fwd_in_data[*] fwd_in_tag[*] grad_out_credit
+                            grad_in_valid grad_in_data[*] grad_in_tag[*] fwd_out_credit}]
+set link_outputs [get_ports {fwd_in_credit grad_out_valid grad_out_data[*] grad_out_tag[*]
+                             grad_in_credit fwd_out_valid fwd_out_data[*] fwd_out_tag[*]}]
+set_input_delay  {*}$core_outside -max 355 $link_inputs
+set_input_delay  {*}$core_outside -min 0   $link_inputs
+set_output_delay {*}$core_outside -max 355 $link_outputs
+set_output_delay {*}$core_outside -min 0   $link_outputs
+
+# ----------------------------------------------------------------------------
+# clk: update port (south)
+# ----------------------------------------------------------------------------
+
+set update_inputs  [get_ports {upd_in_valid upd_in_data[*] upd_in_addr[*] upd_out_ready}]
+set update_outputs [get_ports {upd_in_ready upd_out_valid upd_out_data[*] upd_out_tag[*]}]
+set_input_delay  {*}$core_outside -max 445 $update_inputs
+set_input_delay  {*}$core_outside -min 0   $update_inputs
+set_output_delay {*}$core_outside -max 445 $update_outputs
+set_output_delay {*}$core_outside -min 0   $update_outputs
+
+# ----------------------------------------------------------------------------
+# clk: scan (north)
+# ----------------------------------------------------------------------------
+
+set core_scan_inputs  [get_ports {scan_in[*]}]
+set core_scan_outputs [get_ports {scan_out[*]}]
+set core_scan_inputs  [remove_from_collection $core_scan_inputs  [get_ports {scan_in[40]}]]
+set core_scan_outputs [remove_from_collection $core_scan_outputs [get_ports {scan_out[40]}]]
+set_input_delay  {*}$core_outside -max 355 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
+set_output_delay {*}$core_outside -max 355 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0   $core_scan_outputs
+
+set_input_delay {*}$core_outside -max 355 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0   [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# pclk: APB (south) and its scan chain
+# ----------------------------------------------------------------------------
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[40]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[40]}]
+set_input_delay  {*}$apb_outside -max 2500 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 2500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# rst_n asserts asynchronously and reaches only dfc_reset_sync, which releases
+# it on clk, so it is bounded to one clk period and has no hold check.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# no hold check on rst_n, see above
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn does the same for pclk.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+# no hold check on presetn, see above
+set_false_path -hold -from [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# Crossings between pclk and clk
+# ----------------------------------------------------------------------------
+
+# The APB handshake passes request and acknowledge through dfc_sync and holds
+# the request fields stable while they are synchronized, so each direction is
+# bounded to one clk period, which keeps the fields ahead of the synchronized
+# strobe, and has no hold check.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# clk to pclk: acknowledge, read data and status, bounded like the request
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# no hold check between the asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# no hold check between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,745 @@
+==========================
+Polegate-DFC Specification
+==========================
+
+1 Design
+========
+
+Polegate-DFC is the layer-parallel dataflow core of a wafer-scale training
+processor, and the wafer carries about 150,000 copies of it. Each copy keeps one
+layer's 64-by-256 BF16 weight slice resident in SRAM. It takes a sample's 256
+input activations from its upstream (west) neighbour, computes the 64 outputs of
+the layer and passes them downstream (east). Later it takes the sample's 64
+gradients from the east, computes the 256 input gradients and returns them west.
+A neighbouring update engine reads the stored activations and gradients and
+rewrites the weights.
+
+The core is a hard macro in ASAP7, built in two levels. Sixteen identical tiles
+(``dfc_tile``), hardened once and placed sixteen times, contain four lanes each.
+A lane multiplies two BF16 values exactly and accumulates the products in FP32.
+The top (``dfc_core``) contains the wave sequencer, the four link controllers,
+the update port, the APB registers and all twelve SRAM macros.
+
+The main figures of the core are listed below.
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Weight slice               64 outputs by 256 inputs, BF16, held in two copies
+Lanes                      64, in 16 tiles of 4 (``LANES_PER_TILE`` = 4)
+Core clock                 ``clk``, 1.125 GHz (889 ps) at SS, 0.63 V, 100 C
+Register clock             ``pclk``, 200 MHz, asynchronous to ``clk``
+SRAM                       8 x fakeram7_256x256 (weights), 4 x fakeram_256x64
+                           (stash)
+Neighbour links            4 credit links, 32-bit flit and 6-bit tag
+Update port                128-bit valid/ready, one port each way
+Configuration              APB3, 12-bit address
+Samples in flight          at most 16
+Cost of one sample         552 clk cycles (the specification's limit is 600)
+Cells (estimate)           16 x 22,000 in the tiles, 15,000 in the top
+=========================  ==================================================
+
+2 Numerics
+==========
+
+The arithmetic is bit-exact. The reference model performs the steps of this
+section in the same order, so the testbench compares the outputs bit for bit.
+
+2.1 Products
+------------
+
+Each lane multiplies a BF16 operand by a BF16 weight into an FP32 product by
+these rules:
+
+* A BF16 input whose exponent field is 0 is zero. It keeps its sign, which enters
+  the sign of the product.
+* The sign of the product is the exclusive OR of the two input signs.
+* The product is NaN when either input is NaN, or when an infinity meets a zero.
+  Otherwise it is infinity when either input is infinity, and zero when either
+  input is zero.
+* In the remaining cases the biased FP32 exponent is ea + eb - 127 and the
+  significand is the exact 16-bit product of the two 8-bit significands,
+  normalized by at most one shift, which adds one to the exponent.
+* After that shift, an exponent of 255 or more gives infinity and an exponent of 0
+  or less gives zero, both with the sign of the product.
+
+2.2 Additions
+-------------
+
+The lane adds in FP32 by these rules:
+
+* Results are rounded to nearest even.
+* Inputs are never subnormal, because products and sums are flushed.
+* A result whose magnitude after rounding is below 2^-126 becomes zero with its
+  sign.
+* An exact zero sum of two operands of opposite sign is +0. The sum (-0) + (-0)
+  is -0, and (+0) + (-0) is +0.
+* An overflow gives infinity with the sign of the result. Infinity plus infinity
+  of the other sign gives NaN, and any NaN input gives NaN.
+* A NaN leaves the adder as 0x7FC00000.
+
+2.3 Accumulation
+----------------
+
+Each lane keeps four interleaved partial sums. Product n of a wave is added to
+partial sum n mod 4, and the first product of each partial sum is added to an
+injected +0. So +0 + p is p, +0 + (-0) is +0, and a partial sum that received
+only -0 products is +0. At the end of the wave the same adder forms
+r = (s0 + s1) + (s2 + s3).
+
+This is the scheme of "Pipeline implementation of multiply and accumulate double
+precision floating point operation" (Russek and Wiatr), section 4. A pipelined
+adder in a feedback loop is started by feeding zeros for as many cycles as the
+loop is long, and the partial sums left in its pipeline at the end are reduced
+by the same adder. The add loop of a lane is four cycles long (section 4.1), so
+there are four partial sums. Their order is part of the numerics, so the loop
+length is fixed in the specification.
+
+2.4 Results
+-----------
+
+The sum r is rounded to BF16, nearest even. An overflow gives infinity and a NaN
+gives 0x7FC0. A rounded result is never subnormal, because r is normal or zero.
+
+* Forward, with ``CTRL.relu_enable`` set, a value whose sign bit is 1
+  (including -0) becomes 0x0000 and the canonical NaN passes unchanged. With the
+  bit clear the rounded value is sent as it is.
+* Backward, dx[i] becomes 0x0000 when the stashed activation x[i] has an
+  exponent field of 0 (a zero of either sign or a subnormal). Otherwise the
+  rounded value is sent unchanged. No ReLU is applied backward.
+
+2.5 Product order
+-----------------
+
+In a forward wave lane l (0 to 63) adds the products p_i = x[i] * W[l][i] in the
+order i = 0 to 255. In backward pass p (0 to 3) lane l adds dy[j] * W[j][64p + l]
+in the order j = 0 to 63, and its result is dx[64p + l].
+
+3 Data flow
+===========
+
+3.1 Forward wave
+----------------
+
+A forward wave takes one sample. For each input i from 0 to 255 the sequencer
+issues one operation. Activation x[i] is broadcast to all 64 lanes, and word i is
+read from each of the four forward weight macros, 1,024 bits that carry one BF16
+weight for each lane. Lane l accumulates y[l]. The wave is 256 operations long
+and gives 64 results, which leave as 32 flits.
+
+3.2 Backward wave
+-----------------
+
+A backward wave takes one sample's 64 gradients in four passes. In pass p the
+gradient dy[j] (j from 0 to 63) is broadcast while word 64p + j is read from each
+of the four transposed weight macros. Lane l accumulates dx[64p + l]. The wave is
+4 x 64 operations long and gives 256 results, which leave as 128 flits after the
+stash mask of section 2.4.
+
+3.3 Cost of a sample
+--------------------
+
+A wave (a forward wave or one backward pass) runs without internal bubbles,
+because it starts only with its whole input stored (section 6). When its last
+product enters the add ring at cycle t, the lane drains the ring by itself. The
+three reduction additions enter at t+2, t+4 and t+8, and the sum leaves the ring
+at t+12. The ring accepts one entry a cycle, and a wave needs one entry a cycle from its
+first product on, so the next wave's first product enters at t+9 at the earliest.
+Each wave therefore costs eight idle issue slots.
+
+The cost of one sample with both directions busy is derived in the table below.
+
+==================  ===========  ==========  =======
+Wave                Operations   Idle slots  Cycles
+==================  ===========  ==========  =======
+Forward             256          8           264
+Backward, 4 passes  4 x 64       4 x 8       288
+Sample              512          40          552
+==================  ===========  ==========  =======
+
+The specification's limit is 600 cycles a sample without update traffic, so the
+margin is 48 cycles (8%). At 889 ps, 552 cycles are 490.7 ns a sample. The
+testbench prints the mean over its sustained workload run as
+``FIGURE sample_cycles N``.
+
+4 Pipeline and hold
+===================
+
+4.1 Stages
+----------
+
+One forward operation passes the stages in the table below. A backward operation
+is the same, with the transposed copy and a gradient bank as its sources.
+
+=======  ==========================================================  ================================
+Cycle    Stage                                                       Place
+=======  ==========================================================  ================================
+0        issue register (operand, weight address, valid, first,      sequencer, centre of the spine
+         last)
+1        address captured by the weight macros                       spine
+2        copy select and spine weight register, group operand        corridor beside the spine
+         register
+3        tile input registers (64 weight bits, operand, control)     tile edge
+4, 5     BF16 multiply                                               lane
+6 to 9   FP32 add ring                                               lane
+=======  ==========================================================  ================================
+
+Between waves the issue slots are bubbles. A valid bit travels with each
+operand, and each data stage is clock-gated by the valid that loads it. The valid
+flops themselves stop only for the credit hold, so a bubble cannot be taken for
+a repeated operation. The drain started by ``last`` has its own enable, so
+bubbles never stop a reduction, and rounding runs behind the next wave's
+products.
+
+When a wave's results are ready, each lane loads its BF16 result into the tile's
+64-bit result register, and the four tiles of a column pass their results south
+along a 32-bit result chain, one flit a cycle, to the collector. All lanes run in
+lockstep, so all tiles load on the same edge and the four columns deliver their
+8 flits each on the same 8 cycles. The exact latency from the last product to the
+result register is fixed in :doc:`lane`. The result chain does not stop for the
+credit hold.
+
+4.2 Credit hold
+---------------
+
+The credit hold is separate from the bubbles. It freezes the whole pipeline while
+the running wave's output link has no credit, which keeps forward and backward
+waves balanced in flight. The table below gives the hold path by clock edge.
+
+======  ===========================================================  ==================
+Edge    Event                                                        Register
+======  ===========================================================  ==================
+c       the credit count of the running wave's output link is 0      ``dfc_link_tx``
+c+1     ``credit_empty`` is registered                               ``dfc_link_tx``
+c+2     ``hold_spine`` is registered and drives the tiles' ``hold``  ``dfc_sequencer``
+        and every stage from the issue register to the ring
+c+3     the tile input registers and the lanes load nothing          ``dfc_tile``
+======  ===========================================================  ==================
+
+``hold_spine`` drives the enables of the tiles' input registers and lane clock
+gates directly. The issue register, the macro address and the spine and group
+registers take the same hold, so all stages freeze on the same edge and the
+weights stay paired with their operands. A hold also stops the drain, so it is a
+pure stall. Verification checks that the tiles load nothing from edge c+3 on for
+as long as the count stays zero, and that release follows the same three-cycle
+path (a credit counted at edge r lets the tiles load again at r+3).
+
+The weight macros read their held address again in the last held cycle, because
+a macro's output is undefined after a cycle with ``ce_in`` low. The cycle in
+which the hold will end is known one cycle ahead from ``credit_empty``.
+
+5 Memories and layouts
+======================
+
+5.1 Macros
+----------
+
+The twelve macros and their use are listed below. All are single-port with one
+access a cycle, and all keep their contents through both resets.
+
+=====================================  ================  ====================  ====================================
+Instance                               Cell              Read by               Written by
+=====================================  ================  ====================  ====================================
+``u_weight_path.u_forward[m]``         fakeram7_256x256  forward waves         update port
+``u_weight_path.u_transposed[m]``      fakeram7_256x256  backward waves        update port
+``u_stash.u_slot_macro[q]``            fakeram_256x64    forward waves, mask   forward input
+                                                         reads, update reads
+=====================================  ================  ====================  ====================================
+
+Each macro sits behind a wrapper (``dfc_sram_256x256`` or ``dfc_sram_256x64``)
+with the ports clk, enable, write_enable, address, write_data and read_data. Read
+data is valid after the edge that captured the address with enable set, and
+undefined after a cycle with enable low. Writes are whole words. The enables and
+write enables are forced low while ``rst`` is asserted.
+
+5.2 Layouts
+-----------
+
+The word layouts are given below. W[j][i] is the weight from input i to output j,
+and a BF16 value with the lower index always takes the lower bits.
+
+=================  ======================================================================
+Macros             Contents
+=================  ======================================================================
+forward m          word i = {W[16m+15][i], ..., W[16m][i]}, lane 16m+k in bits 16k+15:16k
+transposed m       word 64p+j = {W[j][64p+16m+15], ..., W[j][64p+16m]}
+stash q            slot s lies in macro s/4, and word 64(s mod 4) + i/4 holds
+                   {x[i+3], x[i+2], x[i+1], x[i]} for i a multiple of 4
+=================  ======================================================================
+
+In both layouts lane 16m+k finds its weight in bits 16k+15 to 16k of the word of
+pair m. Tile t serves lanes 4t to 4t+3, so it takes bits 64(t mod 4) + 63 to
+64(t mod 4) of the word of pair t/4. Each copy fills its four macros completely
+(4 x 256 words x 256 bits = 64 x 256 x 16 bits). The stash holds 16 slots of 64
+words, four slots to a macro.
+
+5.3 Weight writes
+-----------------
+
+An update write carries a 256-bit word in two 128-bit beats (see
+:doc:`interface`). A completed word waits in a register until no wave on its
+copy is open, and is then written whole in one cycle. The four passes of a
+backward wave count as one wave. So a wave uses exactly the words written before
+its first operation, and a word is never written while a wave on its copy runs.
+``upd_in_ready`` is low while a word waits.
+
+A wave is not launched on a copy while a completed word for that copy waits. The
+word is written first, which delays the launch by about one cycle. Without this
+rule, waves that follow each other on one copy (the first 16 samples going
+forward, for example) would keep the copy open across their gaps, and a word
+could wait through all of them. With it, each word completed before a wave's
+input is complete is used by that wave.
+
+The core writes the words as they are sent, and keeping the two copies consistent
+is the update engine's task.
+
+5.4 Stash access
+----------------
+
+Each stash macro serves at most one access a cycle, with this priority: the read
+of the running forward wave, then writes of arriving activations, then mask reads
+for a backward wave, then reads for the update push. A forward wave reads one word
+every four operations, and arriving activations need one write for every two
+flits, so the port is busy at most three cycles in four for these two together.
+A forward wave reads only a slot whose sample has fully arrived, and arrivals
+write only a slot that is being filled, so the two never touch the same word.
+
+6 Flow control and scheduling
+=============================
+
+The sequencer issues at most one wave at a time. It starts a backward wave when
+one is ready and a forward wave otherwise, and starts none while ``CTRL.run`` is
+clear. A wave is ready when both of these hold:
+
+* Its whole input is stored: all 256 activations of the sample in its stash
+  slot, or all 64 gradients in a gradient bank.
+* It has reserved room for its 32 result flits in the output queue of its
+  direction, counting the results still on the way. A backward pass reserves its
+  own 32 entries.
+
+A started wave therefore never waits for input or for queue room. The output
+queues (64 flits each) drain only against credits, and while the running wave's
+output link has no credit the hold of section 4.2 freezes the pipeline.
+
+Receivers move arriving flits on at once, activations into their stash slot and
+gradients into a free gradient bank, so a receive buffer drains whatever the
+lanes are doing. A sample is admitted to a stash slot when its first flit arrives,
+at most 16 at a time. A gradient vector fills one of two 64-entry banks and is
+taken only while a bank is free. A bank and a stash slot are freed after the
+update push has sent them (8 and 32 beats) or, with ``CTRL.push_enable`` clear,
+when the sample's backward wave ends. Samples return in the order in which they
+went forward.
+
+The link and scheduling rules are model-checked, and the cases, results and
+decisions of that work are given in :doc:`protocol_model`.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks are listed below.
+
+=========  ==========  ===========  ========================================
+Clock      ``func``    ``shift``    Source
+=========  ==========  ===========  ========================================
+``clk``    889 ps      10 ns        port ``clk``
+``pclk``   5 ns        10 ns        port ``pclk``, asynchronous to ``clk``
+=========  ==========  ===========  ========================================
+
+The two modes differ as listed below.
+
+=========  ===========  =============  =============================================
+Mode       ``scan_en``  ``test_mode``  Behaviour
+=========  ===========  =============  =============================================
+func       0            0              normal operation
+shift      1            1              both clocks at 10 ns, every clock gate passes
+                                       the clock, resets pass straight through
+=========  ===========  =============  =============================================
+
+``pclk`` crosses to ``clk`` only through the four-phase handshake of the APB
+slave, whose request and acknowledge each pass a two-flop synchronizer
+(``dfc_sync``).
+
+7.2 Reset path
+--------------
+
+``rst_n`` asserts asynchronously at the port and reaches only ``dfc_reset_sync``,
+whose two flops clear at once and release synchronously. Two plain flops in
+``dfc_core`` follow, and their output is ``rst`` (active high). So ``rst`` both
+asserts and releases synchronously, and no asynchronous edge reaches the
+synchronous logic, a clock-gate enable or an SRAM enable (Polegate-DFC Design
+Review, S1). Apart from the synchronizer, all flops reset synchronously, because
+the scan flop of the kit has no reset pin. Each tile registers ``rst`` once more
+on entry. ``presetn`` is treated the same way on ``pclk`` and gives ``prst``. In
+``test_mode`` the synchronizer passes the port value straight through.
+
+The reset timing at the ports follows from this path. Edges are counted from the
+first ``clk`` edge that samples the new value of ``rst_n``.
+
+=================================================  =================================
+Event                                              ``clk`` edge
+=================================================  =================================
+``rst`` asserted                                   2
+registered outputs cleared, inputs ignored         3
+``rst`` released                                   4 (5 if the first flop resolves
+                                                   late)
+first initial credit pulse on a ``*_credit`` port  20 (21)
+=================================================  =================================
+
+The synchronized reset enters the enable of each clock gate in front of a
+resettable flop, so all reset registers are clocked during reset.
+
+7.3 Reset of ``clk`` alone
+--------------------------
+
+``rst_n`` is the reset of a wafer region, shared by the core and the partners at
+the far end of its four links, which release within 16 cycles of each other. A
+reset of ``clk`` alone, with ``pclk`` running, has these effects:
+
+* Every sample in flight in the region is dropped. Credits, receive buffers,
+  output queues and gradient banks are cleared, and all stash slots are freed.
+* A waiting update word and a held first half are discarded.
+* The registers return to their reset values, counters and error flags included.
+* The weight and stash macros keep their contents, and no macro is accessed.
+* While ``rst`` lasts, arriving flits are ignored, no credit is returned,
+  ``upd_in_ready`` and ``upd_out_valid`` are 0, and APB accesses end with
+  ``pslverr``.
+
+After release each sender starts with zero credits, and each receiver grants its
+48 buffer entries one pulse a cycle, starting 16 cycles after ``rst`` ends. The
+update engine resends its last completed word and any partial word
+(Polegate-DFC Interface, section 6).
+
+7.4 Reset of ``pclk`` alone
+---------------------------
+
+A reset of ``pclk`` alone abandons the APB access in progress and leaves the core
+running. The registers keep their values, because they live in the ``clk``
+domain. The handshake is four-phase, so it returns to idle from either reset, and
+the APB side starts a new request only when it sees the acknowledge low.
+
+8 Floorplan
+===========
+
+8.1 Sizes
+---------
+
+The sizes start from the specification's cell estimates and starting
+utilizations (58% in the tiles, 54% at the top with macros and tiles), and are
+derived in the table below. The floorplan scripts compute the same figures from
+the synthesized areas, so the first synthesis replaces the estimates.
+
+==============================  ===================================================
+Item                            Derivation
+==============================  ===================================================
+Tile cell area                  22,000 cells, about 2,600 um2
+Tile core                       2,600 / 0.58 = 4,480 um2, 66.96 by 66.96 um
+                                (1,240 sites of 0.054 um, 248 rows of 0.27 um)
+Tile outline                    core plus a 1.08 um margin on each side,
+                                69.12 by 69.12 um = 4,780 um2
+Macros                          8 x (33.25 x 84.0) + 4 x (16.72 x 42.0)
+                                = 22,344 + 2,809 = 25,150 um2
+Top cell area                   15,000 cells at the tile's mean cell size,
+                                about 1,770 um2
+Placed area at the top          16 x 4,780 + 25,150 + 1,770 = 103,400 um2
+Top core at 54%                 103,400 / 0.54 = 191,500 um2
+1.2:1 core                      479.52 by 399.6 um on the site and row grid
+Top outline                     core plus a 2.16 um margin, 483.84 by 403.92 um
+==============================  ===================================================
+
+The top's own share is the least certain estimate. By its storage alone (section
+10.3) the top holds about 13,000 flops, which suggests nearer 30,000 cells than
+15,000. At 13,000 scan flops of 0.36 um2 and 17,000 smaller cells its cell area
+would be about 6,100 um2 instead of 1,770 um2, and the core at 54% would be about
+489 by 408 um.
+
+8.2 Placement
+-------------
+
+The outline is wider than tall. The weight macros form a spine down the centre in
+two columns, 28 um apart, with the sequencer between them. The west column holds
+forward 0, transposed 0, forward 1 and transposed 1 from north to south, with
+their pins facing west (orientation R0). The east column holds pairs 2 and 3 in
+the same order, mirrored about the vertical axis (MY) so that the pins face east.
+The macros of a column abut, because all their pins are on one face and their
+obstructions end at M4. Each pair of macros serves the four tiles beside it, so
+the 1,024-bit word crosses only the 20 um corridor between the spine and the
+tiles.
+
+The strips of the estimated core from west to east are given below (x from the
+west core edge). The layout is symmetric about x = 239.76 um, and the link strips
+take what the fixed strips leave, at least 10 um each.
+
+====================  ==================  ==========================================
+Strip                 x (um)              Contents
+====================  ==================  ==========================================
+West link strip       0 to 24.27          ``u_fwd_rx``, ``u_grad_tx``
+Tile column 0         24.27 to 93.39      tiles 2, 3, 6, 7
+Channel               93.39 to 103.39     outer tiles' inputs, result chains, power
+Tile column 1         103.39 to 172.51    tiles 0, 1, 4, 5
+West corridor         172.51 to 192.51    copy select, spine and group registers
+West macro column     192.51 to 225.76    forward and transposed 0 and 1
+Sequencer strip       225.76 to 253.76    ``u_sequencer`` (issue and hold registers)
+East macro column     253.76 to 287.01    forward and transposed 2 and 3
+East corridor         287.01 to 307.01    copy select, spine and group registers
+Tile column 2         307.01 to 376.13    tiles 8, 9, 12, 13
+Channel               376.13 to 386.13    outer tiles' inputs, result chains, power
+Tile column 3         386.13 to 455.25    tiles 10, 11, 14, 15
+East link strip       455.25 to 479.52    ``u_fwd_tx``, ``u_grad_rx``
+====================  ==================  ==========================================
+
+The rows are given below (y from the south core edge). The spine starts 1.08 um
+below the north core edge, and the tile stack (4 x 69.12 + 3 x 6 = 294.5 um) is
+centred on it, so each macro pair spans its two tile rows and the weight nets run
+straight across the corridor.
+
+======================  ================  ============================================
+Row                     y (um)            Contents
+======================  ================  ============================================
+Forward 0, 2            314.52 to 398.52  macros
+Transposed 0, 2         230.52 to 314.52  macros
+Forward 1, 3            146.52 to 230.52  macros
+Transposed 1, 3         62.52 to 146.52   macros
+Tile row 0              308.64 to 377.76  upper row of pairs 0 and 2
+Tile row 1              233.52 to 302.64  lower row of pairs 0 and 2
+Tile row 2              158.40 to 227.52  upper row of pairs 1 and 3
+Tile row 3              83.28 to 152.40   lower row of pairs 1 and 3
+Stash macros            1.08 to 43.08     under the spine
+South strip             1.08 to 83.28     collector, update port and APB slave,
+                                          beside the stash macros
+======================  ================  ============================================
+
+The spine, the stash row and their edge gaps need 1.08 + 42 + 2.16 + 336 + 1.08 =
+382.3 um of core height. At 1.2:1 that height needs a placed area of about
+94,700 um2, and the estimate above leaves 17.3 um to spare. The tiles and macros
+alone come to 101,600 um2 at the estimated tile size, so only a tile about 11%
+smaller in area brings the placed area under that figure. The height is then set
+by the spine, and the utilization falls under 54%. The four stash macros lie in two pairs
+with an 8 um pin channel each, the west pair facing west (R0) and the east pair
+facing east (MY), with the stash logic around them and the update port below.
+
+The link pins lie on the west and east edges on M4, the update and APB pins on
+the south edge and the clock, reset and scan pins on the north edge, both on M5
+(see :doc:`integration`). The update port pins lie within 120 um of the centre
+under the stash, the APB pins east of them, and each tile column's 16 scan pins
+above that column.
+
+8.3 Tiles
+---------
+
+Tile t serves lanes 4t to 4t+3, and macro pair m serves tiles 4m to 4m+3. The
+four tile columns are numbered west to east (0 west outer, 1 west inner, 2 east
+inner, 3 east outer) and the rows north to south. Within pair m, tile 4m is in
+the inner column on the upper row, 4m+1 inner lower, 4m+2 outer upper and 4m+3
+outer lower. The column contents, north to south, are listed below.
+
+======  ================  =====================
+Column  Tiles             Result chain and scan
+======  ================  =====================
+0       2, 3, 6, 7        ``scan_in[7:0]``
+1       0, 1, 4, 5        ``scan_in[15:8]``
+2       8, 9, 12, 13      ``scan_in[23:16]``
+3       10, 11, 14, 15    ``scan_in[31:24]``
+======  ================  =====================
+
+The tile has its clock and input pins on its east edge (M4), its chain and scan
+inputs on its north edge and its chain and scan outputs right below them on its
+south edge (M5). West tiles are placed as built (R0) and east tiles mirrored
+(MY), so the inputs of all tiles face the spine. The outer tiles' inputs cross
+the inner tiles on M6 and drop into the channel. The channels are 10 um between
+columns and 6 um between rows, within the specification's maximum of 12 um. Each
+column has its own result chain flowing south, from the row-0 tile (whose chain
+input is tied low) to the collector below row 3.
+
+8.4 Weight corridor
+-------------------
+
+The weight word leaves the spine on M6, which runs horizontally at a 64 nm pitch.
+Across the 168 um height of a macro pair there are 168 / 0.064 = 2,625 M6 tracks.
+A pair drives 256 weight nets, and at most 4 x 21 control nets (16 operand bits,
+valid, first, last, hold and reset) if each tile gets its own copy, 340 nets in
+all. That is 13% of the tracks, so the weight word needs no M7, and the 20 um
+corridor is sized by its registers and the 2 um macro halo on the pin face.
+
+8.5 Layers
+----------
+
+The routing layers are assigned as listed below.
+
+=========  =====================================  ===========================================
+Layer      Tile                                   Top
+=========  =====================================  ===========================================
+M1, M2     signals, power rails                   signals, power rails
+M3 to M5   signals, straps and supply pins on M5  signals, power straps on M5
+M6         not used                               signals (weight corridor), power straps
+M7         not used                               signals and power straps in two thirds of
+                                                  the tracks
+M8, M9     not used                               power only, block pins on M9
+=========  =====================================  ===========================================
+
+A third of the M7 tracks over the core is blocked for the wafer fabric, in
+regular stripes of 64 tracks (4.096 um) every 192 tracks (12.288 um), starting at
+the west core edge. The core edge lies at the same place in all copies, so the
+stripes line up from copy to copy. The M7 power straps and the via stacks between
+M6 and M8 stand only in the free two thirds.
+
+8.6 Power grid and IR drop
+--------------------------
+
+The wafer feeds VDD and VSS on M9 from bumps on a 50 um pitch. The M9 straps of
+the two nets alternate on a 12.5 um pitch, a quarter of the bump pitch, so each
+bump lands over straps of its net wherever the bump grid falls. M8 straps cross
+them on a 10.8 um pitch, and the M7, M6 and M5 straps bring the supply down to
+the rails, to the M5 supply pins of the tiles and, through M5 straps over their
+M4 rails, to the macros.
+
+The specification's static IR-drop limit is 3% of the supply on each rail. The
+drops of the two levels add, so the limit is shared out as 1% inside the tile
+(from its M5 pins to its cells) and 2% in the top (from the M9 pins to the tile
+pins and the top's own cells). At the typical supply of 0.7 V these are 7 mV and
+14 mV. For the analysis each 256x256 macro takes 4 mW and each 256x64 macro
+1.5 mW, 38 mW for the twelve.
+
+9 Clocking
+==========
+
+9.1 Tree
+--------
+
+The ``clk`` tree has two parts. A short tree runs from the port to the clock
+gates, because the buffers ahead of a gate toggle in the idle case and add
+skew to the gate-enable paths. Behind the gates the register tree is balanced
+to one latency target.
+
+* The SRAM clock pins are sinks of the register tree, at the same target as the
+  issue and spine registers, because the read stage (address capture to spine
+  register) has the least slack of the top. The macro's clock-to-output is
+  218 ps in its typical-only model, and 240 ps with the 10% derate that such a
+  model takes. That leaves 889 - 240 - 27 = 622 ps (after the setup uncertainty)
+  for the copy select, the wire and setup, an estimate until the macro has views
+  at SS and FF.
+* Each tile's clock pin is a sink whose target is earlier by the tile's own
+  insertion delay, as its Liberty model gives it, so the tile registers are
+  balanced with the top registers.
+* The registers on port paths sit on balanced branches within 30 ps of the mean
+  arrival of their clock, so the port budgets hold as stated.
+
+The ``pclk`` tree is small and serves only the APB slave and its synchronizers.
+SRAM inputs need about one hold buffer each at FF.
+
+9.2 Tile boundary
+-----------------
+
+Paths between the top and a tile are timed at each level against the budgets
+below (external delays against the mean clock arrival) and then flat across both
+levels. The top drives the tile inputs from the group registers (stage 2) and the
+hold register, and the result chain runs from flop to flop.
+
+==================================================  ==========  =========================================
+Tile ports                                          Budget      Reason
+==================================================  ==========  =========================================
+``weight``, ``operand``, ``op_*``, ``hold``,        400 ps in   the top's share is a register output and
+``rst``                                                         up to about 300 um of buffered wire, and
+                                                                the tile keeps 462 ps less setup for its
+                                                                input registers and clock-gate enables
+``chain_in_*``                                      400 ps in   flop to flop across one channel, so
+``chain_out_*``                                     400 ps out  each side uses little of its share
+``scan_in``, ``scan_en``, ``test_mode``,            400 ps      scan path, idle in ``func``
+``scan_out``
+all tile ports                                      4 ns        in ``shift`` (10 ns period)
+==================================================  ==========  =========================================
+
+10 Power and test
+=================
+
+10.1 Clock gating and power
+---------------------------
+
+Each pipeline data stage, input register, buffer entry and configuration
+register sits behind a clock gate (``dfc_clock_gate``) enabled by the valid or
+write strobe that loads it, or by reset where the register is reset. The flops
+left outside the gates are the valid bits, the hold and credit registers, the
+reset and synchronizer flops and the counters that change on most cycles. The
+specification requires at least 92% of all flops behind a gate, and the first
+synthesis gives the share.
+
+In the idle case (weights loaded, clocks running, no flits) no valid is set, so
+only the tree ahead of the gates, the ungated flops and leakage remain. The
+specification's limits at TT are 15% of full-load standard-cell power for idle
+and 60% for half rate. SLVT cells are at most 32% of all cells.
+
+10.2 Scan
+---------
+
+Full scan uses 41 chains, each of at most 2,000 flops, and no chain mixes clocks.
+The chains are listed below.
+
+====================  ==============  ==========  ============================================
+Ports                 Chains          Clock       Contents
+====================  ==============  ==========  ============================================
+``scan_in[31:0]``     32 tile chains  ``clk``     column c, chain k at 8c+k, four tile chains
+                                                  in series north to south
+``scan_in[39:32]``    8 top chains    ``clk``     top flops of the ``clk`` domain
+``scan_in[40]``       1 chain         ``pclk``    APB slave
+====================  ==============  ==========  ============================================
+
+Each tile has 8 chains, and chain k of a column enters the row-0 tile and leaves
+the row-3 tile. A column chain holds one chain of each of its four tiles, so a
+tile chain may hold at most 500 flops and a tile at most 8 x 500 = 4,000 scan
+flops. The flops of ``dfc_reset_sync`` have an asynchronous reset and no scan
+version in the kit, so they stay out of the chains, and ``test_mode`` bypasses
+them.
+
+10.3 Top storage
+----------------
+
+The eight top chains hold at most 16,000 ``clk`` flops. The storage of sections
+5 and 6 is counted below.
+
+==============================  ========================  ========
+Storage                         Size                      Flops
+==============================  ========================  ========
+Receive buffers                 2 x 48 x 32               3,072
+Output queues                   2 x 64 x 38               4,864
+Gradient banks                  2 x 64 x 16               2,048
+Collector result buffer         32 x 32                   1,024
+Spine weight registers          4 x 256                   1,024
+Update port                     256 + 128 + 141 + 139     664
+Total                                                     12,696
+==============================  ========================  ========
+
+With control, counters and the registers the top will hold about 13,000 to
+14,000 ``clk`` flops, within the 16,000 of eight chains but with little room.
+
+11 Lanes per tile
+=================
+
+The number of lanes in a tile is the parameter ``LANES_PER_TILE``, from 3 to 5
+with a default of 4. It is set once, after the first synthesis, to the value that
+brings the whole core nearest to 370,000 cells. The slice stays 64 by 256 for
+all values. The tile count stays 16, so the core count is
+
+    N(L) = 16 x (T4 + (L - 4) x C_lane) + C_top
+
+where T4 is the synthesized tile at four lanes, C_lane the cells of one
+``dfc_lane`` and C_top the top's own cells. The memory organization and cost of
+each value are listed below.
+
+==========  =====  ================  ===================  ==================
+Lanes/tile  Lanes  Forward macros    Transposed macros    Cycles a sample
+==========  =====  ================  ===================  ==================
+3           48     4                 6                    960
+4           64     4                 4                    552
+5           80     4                 5                    552
+==========  =====  ================  ===================  ==================
+
+Three lanes would cost 960 cycles a sample, above the specification's limit of
+600, so a count that points to three lanes cannot be taken without review of that
+limit. If the first synthesis points away from 4, the memory organization and
+floorplan are derived again and reviewed before the RTL changes.
+
+**Open item.** The first synthesis cell count (T4, C_lane, C_top and N(4)) is not
+yet available. It will be recorded from the run, and the choice of
+``LANES_PER_TILE`` will be stated here with it.

@@ -1,0 +1,162 @@
+# ============================================================================
+# core.mk
+# Make targets of the top level
+# ============================================================================
+
+REPO_DIR  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+CORE_FLOW    := $(REPO_DIR)/flow/core
+CORE_COMMON  := $(REPO_DIR)/flow/common
+CORE_BUILD   := $(REPO_DIR)/build/dfc_core
+CORE_RESULTS := $(CORE_BUILD)/results
+CORE_STAMPS  := $(CORE_BUILD)/stamps
+
+include $(CORE_COMMON)/settings.mk
+
+# The tile's abstract and Liberty views come from the tile flow.
+CORE_TILE_VIEWS ?= $(REPO_DIR)/build/dfc_tile/views
+CORE_SDC        ?= $(REPO_DIR)/constraints/dfc_core/func.sdc
+
+# ----------------------------------------------------------------------------
+# ORFS call
+# ----------------------------------------------------------------------------
+
+CORE_CORES := 4
+
+CORE_ORFS_VARS := DESIGN_CONFIG=$(CORE_FLOW)/config.mk \
+                  FLOW_HOME=$(FLOW_HOME) \
+                  WORK_HOME=$(CORE_BUILD) \
+                  RESULTS_DIR=$(CORE_RESULTS) \
+                  LOG_DIR=$(CORE_BUILD)/logs \
+                  REPORTS_DIR=$(CORE_BUILD)/reports \
+                  OBJECTS_DIR=$(CORE_BUILD)/objects \
+                  NUM_CORES=$(CORE_CORES) \
+                  TILE_VIEWS=$(CORE_TILE_VIEWS) \
+                  SDC_FILE=$(CORE_SDC) \
+                  DONT_USE_CELLS='$(DONT_USE_ON_COMMAND_LINE)'
+
+CORE_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(CORE_ORFS_VARS)
+CORE_ORFS_KEY := $(subst ',,$(CORE_ORFS_VARS))
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+CORE_RTL := $(filter-out $(REPO_DIR)/rtl/dfc_tile.sv $(REPO_DIR)/rtl/dfc_lane.sv \
+              $(wildcard $(REPO_DIR)/rtl/dfc_bf16*.sv) $(wildcard $(REPO_DIR)/rtl/dfc_fp32*.sv) \
+              $(wildcard $(REPO_DIR)/rtl/dfc_prefix*.sv), \
+              $(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
+
+CORE_SETTINGS := $(CORE_FLOW)/config.mk $(CORE_COMMON)/settings.mk $(CORE_COMMON)/set_rc.tcl
+
+CORE_SYNTH_INPUTS     := $(CORE_RTL) $(CORE_SDC) $(CORE_SETTINGS) \
+                         $(CORE_TILE_VIEWS)/dfc_tile_SS.lib
+CORE_FLOORPLAN_INPUTS := $(CORE_FLOW)/outline.tcl $(CORE_FLOW)/macros.tcl $(CORE_FLOW)/pdn.tcl \
+                         $(CORE_COMMON)/scan_swap.tcl $(CORE_SETTINGS) \
+                         $(CORE_TILE_VIEWS)/dfc_tile.lef $(CORE_TILE_VIEWS)/dfc_tile_FF.lib
+CORE_PLACE_INPUTS     := $(CORE_FLOW)/pins.tcl $(CORE_FLOW)/scan.tcl $(CORE_COMMON)/scan_stitch.tcl \
+                         $(CORE_SETTINGS)
+CORE_CTS_INPUTS       := $(CORE_COMMON)/post_cts.tcl $(CORE_SETTINGS)
+CORE_ROUTE_INPUTS     := $(CORE_SETTINGS)
+
+# A stage's fingerprint is rewritten only when the content of its inputs or
+# the ORFS command line changes, so make reruns a stage on content alone.
+define core_fingerprint
+	@mkdir -p $(CORE_STAMPS)
+	@{ echo "$(CORE_ORFS_KEY)"; cd $(REPO_DIR) && sha256sum $(patsubst $(REPO_DIR)/%,%,$(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(CORE_STAMPS)/%.sum: FORCE
+	$(call core_fingerprint,$(CORE_$(shell echo $* | tr a-z A-Z)_INPUTS))
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: core-synth core-floorplan core-place core-cts core-route core-final
+
+core-synth: $(CORE_RESULTS)/1_synth.odb
+core-floorplan: $(CORE_RESULTS)/2_floorplan.odb
+core-place: $(CORE_RESULTS)/3_place.odb
+core-cts: $(CORE_RESULTS)/4_cts.odb
+core-route: $(CORE_RESULTS)/5_route.odb
+core-final: $(CORE_RESULTS)/6_final.gds
+
+$(CORE_RESULTS)/1_synth.odb: $(CORE_STAMPS)/synth.sum
+	$(CORE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(CORE_RESULTS)/1_2_yosys.v $(CORE_RESULTS)/1_synth.v
+	COUNT_DB=$@ openroad -exit -no_init $(CORE_COMMON)/count_cells.tcl | tee $(CORE_BUILD)/reports/synth_count.txt
+
+$(CORE_RESULTS)/2_floorplan.odb: $(CORE_RESULTS)/1_synth.odb $(CORE_STAMPS)/floorplan.sum
+	$(CORE_ORFS) do-floorplan
+
+$(CORE_RESULTS)/3_place.odb: $(CORE_RESULTS)/2_floorplan.odb $(CORE_STAMPS)/place.sum
+	$(CORE_ORFS) do-place
+
+$(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(CORE_STAMPS)/cts.sum
+	$(CORE_ORFS) do-cts
+
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/route.sum
+	$(CORE_ORFS) do-route
+
+$(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
+	$(CORE_ORFS) do-finish do-gds
+
+# ----------------------------------------------------------------------------
+# Picture and bumps
+# ----------------------------------------------------------------------------
+
+.PHONY: core-picture core-bumps
+
+CORE_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+                    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                    $(CORE_TILE_VIEWS)/dfc_tile.lef
+
+# Layout picture of the latest stage that exists
+core-picture:
+	@stage=$$(ls $(CORE_RESULTS)/[2-6]_*.odb 2>/dev/null | grep -E '/[2-6]_[a-z]+\.odb$$' | sort | tail -1); \
+	test -n "$$stage" || { echo "no placed or floorplanned database"; exit 1; }; \
+	echo "picture of $$stage"; \
+	echo "read_db $$stage; write_def $(CORE_BUILD)/objects/picture.def" | openroad -exit -no_init >/dev/null && \
+	PICTURE_DEF=$(CORE_BUILD)/objects/picture.def PICTURE_PNG=$(CORE_BUILD)/dfc_core.png \
+	PICTURE_LEFS="$(CORE_PICTURE_LEFS)" klayout -zz -r $(CORE_FLOW)/picture.py
+
+# Wafer bump feed points on the M9 straps, for the sign-off power sources
+core-bumps: $(CORE_RESULTS)/2_floorplan.odb
+	BUMP_DB=$< BUMP_LIST=$(CORE_BUILD)/power_sources.toml openroad -exit -no_init $(CORE_FLOW)/bumps.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+CORE_CHECK_DB ?= $(CORE_RESULTS)/3_place.odb
+
+CORE_CHECK = env CHECK_DB=$(1) CHECK_EXPECT=$(CORE_FLOW)/floorplan_expect.tcl \
+               CHECK_SETTINGS=$(CORE_BUILD)/objects/vars.tcl FLOW_HOME=$(FLOW_HOME) \
+               openroad -exit -no_init $(REPO_DIR)/scripts/check_floorplan.tcl
+
+.PHONY: core-check core-check-fault
+
+core-check: $(CORE_CHECK_DB)
+	$(CORE_ORFS) vars > /dev/null
+	$(call CORE_CHECK,$(CORE_CHECK_DB))
+
+# The check must fail on a database that breaks one expectation: an east
+# tile turned back to R0, so that its inputs face away from the spine.
+core-check-fault: $(CORE_CHECK_DB)
+	$(CORE_ORFS) vars > /dev/null
+	@mkdir -p $(CORE_BUILD)/faults
+	echo 'read_db $(CORE_CHECK_DB); [[ord::get_db_block] findInst u_tile_8] setOrient R0; write_db $(CORE_BUILD)/faults/tile_orientation.odb' \
+	  | openroad -exit -no_init
+	if $(call CORE_CHECK,$(CORE_BUILD)/faults/tile_orientation.odb); then \
+	  echo "floorplan check passed a faulty database"; exit 1; \
+	else \
+	  echo "floorplan check failed the faulty database, as it must"; \
+	fi

@@ -1,0 +1,429 @@
+// ============================================================================
+// dfc_sequencer.sv
+// Wave scheduling, operation issue and credit hold
+// ============================================================================
+
+module dfc_sequencer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         ctrl_run,
+
+  input  logic         grad_flit_valid,
+  input  logic [31:0]  grad_flit_data,
+  input  logic [3:0]   grad_flit_slot,
+  input  logic [6:0]   grad_flit_index,
+  output logic         grad_flit_ready,
+
+  input  logic         admit_valid,
+  input  logic [3:0]   admit_slot,
+  input  logic         stored_valid,
+  input  logic [3:0]   stored_slot,
+  input  logic         slot_free_valid,
+  input  logic [3:0]   slot_free_slot,
+  output logic [15:0]  slot_used,
+
+  output logic         prefetch_start,
+  output logic [3:0]   prefetch_slot,
+  input  logic         operand_valid,
+  input  logic [63:0]  operand_word,
+  output logic         operand_take,
+
+  input  logic         fwd_room,
+  input  logic         grad_room,
+  output logic         fwd_reserve,
+  output logic         grad_reserve,
+  input  logic         fwd_credit_empty,
+  input  logic         grad_credit_empty,
+
+  output logic         issue_valid,
+  output logic         issue_backward,
+  output logic         issue_first,
+  output logic         issue_last,
+  output logic [7:0]   issue_address,
+  output logic [15:0]  issue_operand,
+
+  input  logic         pipe_valid,
+  output logic         hold,
+  output logic         hold_release,
+  output logic         forward_open,
+  output logic         backward_open,
+
+  output logic         wave_start,
+  output logic         wave_backward,
+  output logic [3:0]   wave_slot,
+  output logic [1:0]   wave_pass,
+  input  logic         mask_busy,
+
+  output logic         done_valid,
+  output logic [3:0]   done_slot,
+  output logic         done_bank,
+  input  logic         bank_free_valid,
+  input  logic         bank_free_bank,
+  input  logic         bank_read_bank,
+  input  logic [2:0]   bank_read_beat,
+  output logic [127:0] bank_read_data,
+
+  output logic [4:0]   slots_in_use,
+  output logic [1:0]   banks_in_use,
+  output logic         run_open,
+  output logic         run_backward
+);
+
+  // --------------------------------------------------------------------------
+  // Gradient banks
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  bank_busy;
+  logic [1:0]  bank_full;
+  logic [3:0]  bank_slot [2];
+  logic        fill_bank;
+  logic        grad_take;
+  logic [31:0] bank_entry [2][32];
+
+  assign grad_flit_ready = ~rst & ((grad_flit_index != 7'd0) | ~bank_busy[fill_bank]);
+  assign grad_take       = grad_flit_valid & grad_flit_ready;
+
+  for (genvar b = 0; b < 2; b++) begin : bank
+
+    logic clk_slot;
+
+    dfc_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      ((grad_take & (fill_bank == 1'(b)) & (grad_flit_index == 7'd0)) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    logic [3:0] slot;
+
+    always_ff @(posedge clk_slot) begin
+      if (rst) begin
+        slot <= 4'd0;
+      end else begin
+        slot <= grad_flit_slot;
+      end
+    end
+
+    assign bank_slot[b] = slot;
+
+    for (genvar e = 0; e < 32; e++) begin : entry
+
+      logic clk_entry;
+
+      dfc_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (grad_take & (fill_bank == 1'(b)) & (grad_flit_index[4:0] == e)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_entry)
+      );
+
+      logic [31:0] data;
+
+      always_ff @(posedge clk_entry) begin
+        data <= grad_flit_data;
+      end
+
+      assign bank_entry[b][e] = data;
+
+    end
+
+  end
+
+  // update engine read port
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      bank_read_data[32*k +: 32] = bank_entry[bank_read_bank][{bank_read_beat, 2'(k)}];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stash slots
+  // --------------------------------------------------------------------------
+
+  logic [15:0] slot_stored;
+  logic [3:0]  forward_slot;
+
+  // --------------------------------------------------------------------------
+  // Wave launch
+  // --------------------------------------------------------------------------
+
+  logic       launch_valid;
+  logic       launch_backward;
+  logic [3:0] launch_slot;
+  logic [1:0] launch_pass;
+  logic       launch_bank;
+  logic       run_bank;
+  logic [2:0] passes_launched;
+  logic       done_wait;
+  logic       issuing;
+  logic       backward_ready;
+  logic       forward_ready;
+  logic       launch_free;
+  logic       launch_backward_now;
+  logic       launch_forward_now;
+
+  assign launch_free         = ctrl_run & ~launch_valid & ~issuing;
+  assign backward_ready      = bank_full[run_bank] & (passes_launched != 3'd4) & grad_room;
+  assign forward_ready       = slot_stored[forward_slot] & fwd_room;
+  assign launch_backward_now = launch_free & backward_ready;
+  assign launch_forward_now  = launch_free & ~backward_ready & forward_ready;
+
+  // --------------------------------------------------------------------------
+  // Issue
+  // --------------------------------------------------------------------------
+
+  logic       advance;
+  logic [3:0] gap_count;
+  logic       start;
+  logic       load;
+  logic [7:0] issue_count;
+  logic [1:0] run_pass;
+  logic [7:0] op_index;
+  logic       op_backward;
+  logic       op_last;
+  logic [7:0] op_address;
+  logic [15:0] op_operand;
+  logic [31:0] op_gradient_pair;
+
+  assign advance     = ~hold;
+  assign start       = ~issuing & launch_valid & (gap_count == 4'd8) & (launch_backward | operand_valid);
+  assign load        = advance & (start | issuing);
+  assign op_backward = start ? launch_backward : run_backward;
+  assign op_index    = start ? 8'd0 : issue_count;
+  assign op_last     = op_backward ? (op_index[5:0] == 6'd63) : (op_index == 8'd255);
+  assign op_address  = op_backward ? {(start ? launch_pass : run_pass), op_index[5:0]} : op_index;
+
+  assign op_gradient_pair = bank_entry[start ? launch_bank : run_bank][op_index[5:1]];
+  assign op_operand       = op_backward ? op_gradient_pair[16*op_index[0] +: 16] : operand_word[16*op_index[1:0] +: 16];
+  assign operand_take     = load & ~op_backward & (op_index[1:0] == 2'd3);
+
+  // issue register
+  logic clk_issue_valid;
+  logic clk_issue_data;
+
+  dfc_clock_gate u_gate_issue_valid (
+    .clk         (clk),
+    .enable      (advance | rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_issue_valid)
+  );
+
+  dfc_clock_gate u_gate_issue_data (
+    .clk         (clk),
+    .enable      (load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_issue_data)
+  );
+
+  always_ff @(posedge clk_issue_valid) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= load;
+    end
+  end
+
+  always_ff @(posedge clk_issue_data) begin
+    if (rst) begin
+      issue_backward <= 1'b0;
+      issue_first    <= 1'b0;
+      issue_last     <= 1'b0;
+      issue_address  <= 8'd0;
+      issue_operand  <= 16'd0;
+    end else begin
+      issue_backward <= op_backward;
+      issue_first    <= start;
+      issue_last     <= op_last;
+      issue_address  <= op_address;
+      issue_operand  <= op_operand;
+    end
+  end
+
+  // wave progress
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issuing      <= 1'b0;
+      issue_count  <= 8'd0;
+      gap_count    <= 4'd8;
+      run_backward <= 1'b0;
+      run_pass     <= 2'd0;
+    end else if (load) begin
+      issuing     <= ~op_last;
+      issue_count <= op_index + 8'd1;
+      if (op_last) begin
+        gap_count <= 4'd0;
+      end
+      if (start) begin
+        run_backward <= launch_backward;
+        run_pass     <= launch_pass;
+      end
+    end else if (advance & (gap_count != 4'd8)) begin
+      gap_count <= gap_count + 4'd1;
+    end
+  end
+
+  // launch descriptor
+  logic clk_launch;
+
+  dfc_clock_gate u_gate_launch (
+    .clk         (clk),
+    .enable      (launch_backward_now | launch_forward_now | rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_launch)
+  );
+
+  always_ff @(posedge clk_launch) begin
+    if (rst) begin
+      launch_backward <= 1'b0;
+      launch_slot     <= 4'd0;
+      launch_pass     <= 2'd0;
+      launch_bank     <= 1'b0;
+    end else begin
+      launch_backward <= launch_backward_now;
+      launch_slot     <= launch_backward_now ? bank_slot[run_bank] : forward_slot;
+      launch_pass     <= passes_launched[1:0];
+      launch_bank     <= run_bank;
+    end
+  end
+
+  assign wave_backward = launch_backward;
+  assign wave_slot     = launch_slot;
+  assign wave_pass     = launch_pass;
+  assign prefetch_slot = launch_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      launch_valid   <= 1'b0;
+      wave_start     <= 1'b0;
+      fwd_reserve    <= 1'b0;
+      grad_reserve   <= 1'b0;
+      prefetch_start <= 1'b0;
+    end else begin
+      launch_valid   <= (launch_valid & ~(start & advance)) | launch_backward_now | launch_forward_now;
+      wave_start     <= launch_backward_now | launch_forward_now;
+      fwd_reserve    <= launch_forward_now;
+      grad_reserve   <= launch_backward_now;
+      prefetch_start <= launch_forward_now;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sample bookkeeping
+  // --------------------------------------------------------------------------
+
+  logic done_now;
+
+  assign done_now = done_wait & ~mask_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_used       <= 16'd0;
+      slot_stored     <= 16'd0;
+      forward_slot    <= 4'd0;
+      bank_busy       <= 2'd0;
+      bank_full       <= 2'd0;
+      fill_bank       <= 1'b0;
+      run_bank        <= 1'b0;
+      passes_launched <= 3'd0;
+      done_wait       <= 1'b0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (admit_valid & (admit_slot == 4'(s))) begin
+          slot_used[s] <= 1'b1;
+        end else if (slot_free_valid & (slot_free_slot == 4'(s))) begin
+          slot_used[s] <= 1'b0;
+        end
+        if (stored_valid & (stored_slot == 4'(s))) begin
+          slot_stored[s] <= 1'b1;
+        end else if (launch_forward_now & (forward_slot == 4'(s))) begin
+          slot_stored[s] <= 1'b0;
+        end
+      end
+      if (launch_forward_now) begin
+        forward_slot <= forward_slot + 4'd1;
+      end
+
+      for (int b = 0; b < 2; b++) begin
+        if (grad_take & (fill_bank == 1'(b)) & (grad_flit_index == 7'd0)) begin
+          bank_busy[b] <= 1'b1;
+        end else if (bank_free_valid & (bank_free_bank == 1'(b))) begin
+          bank_busy[b] <= 1'b0;
+        end
+        if (grad_take & (fill_bank == 1'(b)) & (grad_flit_index == 7'd31)) begin
+          bank_full[b] <= 1'b1;
+        end else if (done_now & (run_bank == 1'(b))) begin
+          bank_full[b] <= 1'b0;
+        end
+      end
+      if (grad_take & (grad_flit_index == 7'd31)) begin
+        fill_bank <= ~fill_bank;
+      end
+
+      if (launch_backward_now) begin
+        passes_launched <= passes_launched + 3'd1;
+      end else if (done_now) begin
+        passes_launched <= 3'd0;
+      end
+      if (load & op_backward & op_last & (run_pass == 2'd3) & ~start) begin
+        done_wait <= 1'b1;
+      end else if (done_now) begin
+        done_wait <= 1'b0;
+      end
+      if (done_now) begin
+        run_bank <= ~run_bank;
+      end
+    end
+  end
+
+  // done pulse to the update engine
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+      done_slot  <= 4'd0;
+      done_bank  <= 1'b0;
+    end else begin
+      done_valid <= done_now;
+      done_slot  <= bank_slot[run_bank];
+      done_bank  <= run_bank;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credit hold
+  // --------------------------------------------------------------------------
+
+  // The spine register is stage c+2 of the hold path. It drives the tiles and
+  // every stage from the issue register on, so all of them freeze together.
+  logic hold_next;
+
+  assign run_open     = issuing | issue_valid | pipe_valid;
+  assign hold_next    = run_open & (run_backward ? grad_credit_empty : fwd_credit_empty);
+  assign hold_release = hold & ~hold_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
+  assign forward_open  = (launch_valid & ~launch_backward) | (issuing & ~run_backward);
+  assign backward_open = passes_launched != 3'd0;
+
+  // --------------------------------------------------------------------------
+  // Status
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    slots_in_use = 5'd0;
+    for (int s = 0; s < 16; s++) begin
+      slots_in_use = slots_in_use + {4'd0, slot_used[s]};
+    end
+  end
+
+  assign banks_in_use = {1'b0, bank_busy[0]} + {1'b0, bank_busy[1]};
+
+endmodule
