@@ -151,4 +151,100 @@ clock-to-output within its stage, the M6 track count of the weight corridor, and
 the SRAM hold buffers at FF.
 
 Later work that changes the plan gets the same review, and its result is
-added to this table.
+added below.
+
+2 Lanes per tile
+================
+
+The first synthesis pointed to five lanes a tile by the rule of the plan, and a
+five-lane organization was derived (Polegate-DFC Specification, section 11.2).
+It was reviewed in the same way, by two reviewers working independently, who
+also worked their cases through the four-lane plan. Findings that both showed
+are merged, and each fix below is written for four lanes, the setting that was
+kept.
+
+The findings are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A transposed word completes during pass 0 of a sample. It waits for the
+       sample's pass 3 to end, while the rule that no wave is launched on a
+       copy with a waiting word holds back pass 1. Neither moves and the core
+       deadlocks. The plan also used "wave" both for one backward pass and for
+       all four.
+     - high
+     - A wave is defined once, as a forward wave or one backward pass. A
+       waiting word holds back only the launch of a forward wave (forward copy)
+       and of pass 0 (transposed copy). Passes 1 to 3 are launched regardless,
+       and a waiting transposed word is written after pass 3.
+     - ``update`` run with a transposed word completing during pass 0, 1 and
+       2, and between passes with a forward wave ready, Murphi link model if
+       extended to update words
+   * - L2
+     - The fifth lane adds about 43,000 tile cells, one more 256x256 macro,
+       1,153 top flops and 16 queue entries, while a sample costs 552 cycles at
+       four and at five lanes and lane utilization falls from 93% to 74%. The
+       added cells serve no function, which the requirements exclude.
+     - medium
+     - ``LANES_PER_TILE`` stays 4, with twelve macros. The section on lanes
+       per tile records the counts, the rule, the five-lane organization and
+       the reason for four.
+     - runs tile_synth_1 and core_synth_1, ``workload`` run (sample cycles)
+   * - L3
+     - The SRAM Liberty is typical-only, and the plan took only the 10% derate
+       that the sign-off asks for. The kit's own SS to TT ratios for flops and
+       clock buffers are 1.41 to 1.47, so the read stage's slack was about
+       76 ps too optimistic (622 ps against about 546 ps).
+     - medium
+     - The constraints of both levels derate the SRAM cells by 1.45 late and
+       0.72 early, from the kit's DFFHQNx1 clock-to-output ratios. SRAM figures
+       are marked as estimates.
+     - constraints of both levels, the timing runs at SS and FF and the
+       sign-off's timing check
+   * - L4
+     - ``hold`` and ``op_valid`` enable clock gates at the tile boundary. A
+       gate sees the clock 60 to 110 ps ahead of its registers at SS, so with
+       the data inputs' budget these enables had that much less time in the
+       tile, and the single spine hold register reached all 64 lanes over long
+       wires.
+     - medium
+     - The top's share for ``hold`` and ``op_valid`` is 450 ps against 600 ps
+       for data inputs. The hold register (stage c+2) is replicated once per
+       tile group in its pair's corridor, with the same stage and three-cycle
+       rule.
+     - tile timing runs after the clock tree (gate-enable endpoints), flat
+       timing across both levels, ``backpressure`` run
+   * - L5
+     - The plan made the core 1.2:1 and added equal margins, so the die, which
+       is the outline, came to about 1.198:1 (483.84 by 403.92 um).
+     - low
+     - The die is 1.2000:1 on the site grid, with the core width derived from
+       the die height and the margins.
+     - floorplan check script (die ratio)
+   * - L6
+     - The IR-drop split was given in millivolts without the corner of the
+       analysis. At the timing corner's 0.63 V the same 7 and 14 mV are 1.1%
+       and 2.2%, so the shares could be checked against the wrong supply.
+     - low
+     - The split is 1% in the tile and 2% in the top, in percent of the supply
+       of the sign-off's power corner (TT, 0.7 V), with the millivolts derived.
+     - the sign-off's IR-drop check at each level
+   * - L7
+     - Lane 4's weight nets ran about 245 um from the centre strip to the far
+       tiles, and the spine corridor's vertical tracks were not counted. Only
+       the track count applies to four lanes, where 256 copy-select nets of at
+       least 84 um, 256 write-data nets and up to 40 macro controls cross one
+       cut of the corridor.
+     - low
+     - The corridor count is part of the plan: about 552 nets on 848 tracks of
+       M3 and M5 (65%), with M7 in reserve.
+     - global routing of the top (corridor congestion), core placement run
+

@@ -364,14 +364,14 @@ The word layouts are given in Polegate-DFC Specification, section 5.2. The
 engine keeps valid, data and address stable until the beat is
 taken. A word is sent as its half-0 beat followed by its half-1 beat with the same
 copy, macro and word. Other beats may not come between them. When the half-1 beat
-is taken the word is complete, ``upd_in_ready`` falls, and the word waits until
-no wave on its copy is open. It is then written whole, ``UPD_WORDS`` counts it,
-and ``upd_in_ready`` rises in the next cycle. Words are written in the order in
+is taken the word is complete, ``upd_in_ready`` falls, and the word waits while
+its copy is open (Polegate-DFC Specification, section 5.3). It is then written
+whole, ``UPD_WORDS`` counts it, and ``upd_in_ready`` rises in the next cycle. Words are written in the order in
 which they complete. A beat sequence that breaks these rules is handled as
 described in section 6.
 
 The core writes the two copies independently. Keeping them consistent, so that a
-forward and a backward wave see the same W, is the engine's task.
+forward wave and the backward passes see the same W, is the engine's task.
 
 3.2 Push
 --------
@@ -393,7 +393,7 @@ Gradient beat b carries dy[8b] to dy[8b+7] and activation beat b carries x[8b]
 to x[8b+7], the lower index in bits 15:0. The core keeps valid, data and tag
 stable until the beat is taken. The gradient bank is freed after the 8th beat and
 the stash slot after the 32nd. With push disabled both are freed when the
-backward wave ends and nothing appears on ``upd_out``. While ``upd_out_ready``
+sample's pass 3 ends and nothing appears on ``upd_out``. While ``upd_out_ready``
 stays low the banks stay busy, gradient flits then wait in the receive buffer and
 the ``grad_in`` credits stop.
 
@@ -478,17 +478,25 @@ is correct, and the testbench accepts each of them.
 
    * - Requests
      - Outcome
-   * - A weight word completes while a wave on the same copy is open
-     - The word waits and is written whole after the wave closes (after all four
-       passes of a backward wave). The wave uses the old word throughout, and
+   * - A weight word completes while its copy is open
+     - The word waits and is written whole when the copy closes, after the
+       forward wave or after pass 3 of the open sample. The forward wave, or
+       all four passes of the sample, use the old word, and ``upd_in_ready``
+       stays low until the write.
+   * - Weight words and the launch of a forward wave or of pass 0 on the same
+       copy
+     - The wave, or the sample's four passes, use the words written before the
+       first operation, which is a prefix of the words in the order they
+       completed. Every word completed before the last input flit of the wave
+       or sample is received is used, because a forward wave or a pass 0 is not
+       launched while a word for its copy waits. The word is written first. No
+       word completed after the first result flit leaves is used. For the words
+       in between the order is free.
+   * - A transposed word completes during pass 0, 1 or 2 of a sample
+     - Passes 1, 2 and 3 are launched as if no word waited, and the word is
+       written after pass 3. Holding them back as well would deadlock the core,
+       since the word would wait for pass 3 and the next pass for the word.
        ``upd_in_ready`` stays low until the write.
-   * - Weight words and the start of a wave on the same copy
-     - A wave uses the words written before its first operation, which is a
-       prefix of the words in the order they completed. Every word completed
-       before the wave's last input flit is received is used, because a wave is
-       not launched while a word for its copy waits. No word completed after the
-       wave's first result flit leaves is used. For the words in between the
-       order is free.
    * - A weight word for the copy that no open wave uses
      - The word is written at once, whatever runs on the other copy.
    * - A stash write of arriving activations and a forward-wave read on the same
@@ -506,9 +514,9 @@ is correct, and the testbench accepts each of them.
      - One pulse leaves a cycle. The extra credit is owed and returned in a later
        cycle, so the total is 48 plus the entries freed.
    * - The two gradient banks
-     - A vector fills a free bank while the other bank serves a backward wave or
-       a push, in the same cycles. A bank is written only while free, and is
-       freed after its 8th push beat (or when its backward wave ends with push
+     - A vector fills a free bank while the other bank serves backward passes
+       or a push, in the same cycles. A bank is written only while free, and is
+       freed after its 8th push beat (or when its pass 3 ends with push
        disabled). With both banks busy, gradient flits wait in the receive buffer
        and the ``grad_in`` credits stop.
    * - An APB access during a ``clk`` reset

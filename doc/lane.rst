@@ -56,25 +56,29 @@ Stage  Register            Bits  Logic in front of the register
 =====  ==================  ====  ==========================================
 3      tile input          83    none (operand, 64 weight bits, valid,
                                  first, last)
-4      multiply            29    input classes, 8 x 8 significand product,
-                                 exponent sum
-5      addend              32    normalize, range check, pack the product,
-                                 or take a partial sum from the ring
-6      ring order          65    zero injection, magnitude compare, swap,
-                                 exponent difference
+4      multiply            45    input classes, exponent sum, 8 x 8 partial
+                                 products reduced to a sum row and a carry
+                                 row by four carry-save levels
+5      addend              32    carry-propagate add, normalize, range
+                                 check and pack of the product, or a
+                                 partial sum taken from the ring
+6      ring order          65    magnitude compare, exponent differences,
+                                 swap, zero injection
 7      ring align          63    alignment shift with guard, round and
                                  sticky bits, inversion for a subtraction
 8      ring sum            40    28-bit parallel-prefix add
-9      ring result         32    leading-zero count and normalize, round to
-                                 nearest even, range check, pack
+9      ring result         32    rounding of the three possible placements
+                                 side by side, leading-zero count and shift
+                                 after a cancellation, range check, pack
 =====  ==================  ====  ==========================================
 
 The output of the ring result register feeds back to stage 6, so the ring is a
 loop of exactly four registers and product n meets the partial sum of product
-n-4. The first four products of a wave meet an injected +0 instead. The
-injection is a registered flag that clears the feedback operand with one AND
-gate, and the reduction needs no select in the loop, because the waiting
-partial sum is parked in the addend register (section 3.2).
+n-4. The first four products of a wave meet an injected +0 instead. The injection
+is a registered flag that enters stage 6 after the magnitude compare and the
+exponent differences, which work on the raw feedback value. The reduction
+needs no select in the loop, because the waiting partial sum is parked in the
+addend register (section 3.2).
 
 3.2 Drain
 ---------
@@ -187,13 +191,20 @@ multiply            4      ``in_valid && !hold``
 addend              4      (product in stage 4, or a partial sum parked) and
                            ``!hold``
 ring stages 6 to 9  16     valid of the stage before, and ``!hold``
-chain stage data    2      result load, or a valid flit from the stage above
+chain stage data    2      result load, or for the lower stage a valid flit in
+                           the upper stage, or for the upper stage the train of
+                           flits that follows a load (``chain_active``)
 ==================  =====  ====================================================
 
-The tile contains 1,267 flops after synthesis. Three of them run on the
-ungated clock, ``tile_rst`` and the two chain valids, because the chain shifts on
-every edge and its valids clear themselves. The other 1,264 (99.8%) are behind
-a gate.
+The upper chain stage is clocked from a load until ``chain_in_valid`` falls,
+rather than by ``chain_in_valid`` itself, so the chain input reaches only flop
+inputs and never a clock gate enable. This relies on every tile of a column
+loading on the same edge.
+
+The tile contains 1,308 flops after synthesis. Four of them run on the ungated
+clock, ``tile_rst``, the two chain valids and ``chain_active``, because the
+chain shifts on every edge and these flops clear themselves. The other 1,304
+(99.7%) are behind a gate.
 
 7 Constraints on the inputs
 ===========================
@@ -211,3 +222,5 @@ an assertion in the RTL.
 * All lanes of a tile finish together (``lanes_in_lockstep``), and a result
   load finds the chain empty above the tile's lowest stage
   (``chain_free_at_load``).
+* Flits arrive on ``chain_in`` only in the train that follows a load
+  (``chain_in_after_load``).

@@ -36,7 +36,8 @@ Update port                128-bit valid/ready, one port each way
 Configuration              APB3, 12-bit address
 Samples in flight          at most 16
 Cost of one sample         552 clk cycles (the specification's limit is 600)
-Cells (estimate)           16 x 22,000 in the tiles, 15,000 in the top
+Cells (first synthesis)    208,532, 16 x 10,438 in the tiles and 41,524 in
+                           the top (section 11)
 =========================  ==================================================
 
 2 Numerics
@@ -118,6 +119,10 @@ in the order j = 0 to 63, and its result is dx[64p + l].
 3 Data flow
 ===========
 
+The lanes work in waves. A wave is either a forward wave or one backward pass,
+and it is the unit that the sequencer launches and that reserves its result
+flits. A sample goes forward in one wave and backward in four.
+
 3.1 Forward wave
 ----------------
 
@@ -127,19 +132,19 @@ read from each of the four forward weight macros, 1,024 bits that carry one BF16
 weight for each lane. Lane l accumulates y[l]. The wave is 256 operations long
 and gives 64 results, which leave as 32 flits.
 
-3.2 Backward wave
------------------
+3.2 Backward passes
+-------------------
 
-A backward wave takes one sample's 64 gradients in four passes. In pass p the
+A sample goes backward in four passes over its 64 gradients. In pass p the
 gradient dy[j] (j from 0 to 63) is broadcast while word 64p + j is read from each
-of the four transposed weight macros. Lane l accumulates dx[64p + l]. The wave is
-4 x 64 operations long and gives 256 results, which leave as 128 flits after the
-stash mask of section 2.4.
+of the four transposed weight macros. Lane l accumulates dx[64p + l]. Each pass is
+64 operations long, and the four passes give 256 results, which leave as 128
+flits after the stash mask of section 2.4.
 
 3.3 Cost of a sample
 --------------------
 
-A wave (a forward wave or one backward pass) runs without internal bubbles,
+A wave runs without internal bubbles,
 because it starts only with its whole input stored (section 6). When its last
 product enters the add ring at cycle t, the lane drains the ring by itself. The
 three reduction additions enter at t+2, t+4 and t+8, and the sum leaves the ring
@@ -211,18 +216,21 @@ Edge    Event                                                        Register
 ======  ===========================================================  ==================
 c       the credit count of the running wave's output link is 0      ``dfc_link_tx``
 c+1     ``credit_empty`` is registered                               ``dfc_link_tx``
-c+2     ``hold_spine`` is registered and drives the tiles' ``hold``  ``dfc_sequencer``
-        and every stage from the issue register to the ring
+c+2     ``hold_spine`` and its four copies ``hold_group[3:0]`` are   ``dfc_sequencer``
+        registered from the same input
 c+3     the tile input registers and the lanes load nothing          ``dfc_tile``
 ======  ===========================================================  ==================
 
-``hold_spine`` drives the enables of the tiles' input registers and lane clock
-gates directly. The issue register, the macro address and the spine and group
-registers take the same hold, so all stages freeze on the same edge and the
-weights stay paired with their operands. A hold also stops the drain, so it is a
-pure stall. Verification checks that the tiles load nothing from edge c+3 on for
-as long as the count stays zero, and that release follows the same three-cycle
-path (a credit counted at edge r lets the tiles load again at r+3).
+``hold_group[m]`` drives the ``hold`` input of the four tiles of macro pair m,
+and with it the enables of their input registers and lane clock gates, and the
+group registers of that pair. Each copy is placed in the corridor of its pair,
+so that its wires reach only four tiles. ``hold_spine`` holds the issue register,
+the macro address and the spine weight registers. The copies share the stage
+c+2 and its three-cycle rule, so all stages freeze on the same edge and the
+weights stay paired with their operands. A hold also stops the drain, so it is
+a pure stall. Verification checks that the tiles load nothing from edge c+3 on
+for as long as the count stays zero, and that release follows the same
+three-cycle path (a credit counted at edge r lets the tiles load again at r+3).
 
 The weight macros read their held address again in the last held cycle, because
 a macro's output is undefined after a cycle with ``ce_in`` low. The cycle in
@@ -241,7 +249,7 @@ access a cycle, and all keep their contents through both resets.
 Instance                               Cell              Read by               Written by
 =====================================  ================  ====================  ====================================
 ``u_weight_path.u_forward[m]``         fakeram7_256x256  forward waves         update port
-``u_weight_path.u_transposed[m]``      fakeram7_256x256  backward waves        update port
+``u_weight_path.u_transposed[m]``      fakeram7_256x256  backward passes       update port
 ``u_stash.u_slot_macro[q]``            fakeram_256x64    forward waves, mask   forward input
                                                          reads, update reads
 =====================================  ================  ====================  ====================================
@@ -277,18 +285,15 @@ words, four slots to a macro.
 -----------------
 
 An update write carries a 256-bit word in two 128-bit beats (see
-:doc:`interface`). A completed word waits in a register until no wave on its
-copy is open, and is then written whole in one cycle. The four passes of a
-backward wave count as one wave. So a wave uses exactly the words written before
-its first operation, and a word is never written while a wave on its copy runs.
-``upd_in_ready`` is low while a word waits.
-
-A wave is not launched on a copy while a completed word for that copy waits. The
-word is written first, which delays the launch by about one cycle. Without this
-rule, waves that follow each other on one copy (the first 16 samples going
-forward, for example) would keep the copy open across their gaps, and a word
-could wait through all of them. With it, each word completed before a wave's
-input is complete is used by that wave.
+:doc:`interface`). A completed word waits in a register while its copy is open,
+and is then written whole in one cycle. The forward copy is open from the launch
+of a forward wave until its last operation has read the forward macros. The
+transposed copy is open from the launch of a sample's pass 0 until the last
+operation of its pass 3 has read the transposed macros, so no word is written
+between two passes of one sample. A forward wave, and the four passes of a
+sample together, therefore use exactly the words written before their first
+operation. ``upd_in_ready`` is low while a word waits. The launch rule that keeps
+a word from waiting through a run of waves is given in section 6.
 
 The core writes the words as they are sent, and keeping the two copies consistent
 is the update engine's task.
@@ -298,7 +303,7 @@ is the update engine's task.
 
 Each stash macro serves at most one access a cycle, with this priority: the read
 of the running forward wave, then writes of arriving activations, then mask reads
-for a backward wave, then reads for the update push. A forward wave reads one word
+for a backward pass, then reads for the update push. A forward wave reads one word
 every four operations, and arriving activations need one write for every two
 flits, so the port is busy at most three cycles in four for these two together.
 A forward wave reads only a slot whose sample has fully arrived, and arrivals
@@ -307,8 +312,8 @@ write only a slot that is being filled, so the two never touch the same word.
 6 Flow control and scheduling
 =============================
 
-The sequencer issues at most one wave at a time. It starts a backward wave when
-one is ready and a forward wave otherwise, and starts none while ``CTRL.run`` is
+The sequencer issues at most one wave at a time. It launches a backward pass when
+one is ready and a forward wave otherwise, and launches none while ``CTRL.run`` is
 clear. A wave is ready when both of these hold:
 
 * Its whole input is stored: all 256 activations of the sample in its stash
@@ -321,13 +326,34 @@ A started wave therefore never waits for input or for queue room. The output
 queues (64 flits each) drain only against credits, and while the running wave's
 output link has no credit the hold of section 4.2 freezes the pipeline.
 
+A waiting update word (section 5.3) holds back exactly two kinds of launch. A
+forward wave is not launched while a word for the forward copy waits, and pass 0
+of a sample is not launched while a word for the transposed copy waits. The
+word is written in the cycle in which the launch is held back, and the launch
+follows at most three cycles after the end of the previous wave on that copy,
+within the eight idle slots, so a sample still costs 552 cycles. In a cycle in
+which a pass is ready but held back this way, no forward wave is launched
+either, so backward passes keep their priority. Passes 1, 2 and 3 are launched
+whether or not a transposed word waits, and such a word is written after pass 3
+of the open sample.
+
+The rule prevents two failures:
+
+* Without it, waves that follow each other on one copy (the first 16 samples
+  going forward, for example) keep the copy open across their gaps, and a word
+  can wait through all of them. With it, every word completed before a wave's
+  input is complete is used by that wave.
+* Applied to passes 1 to 3 as well, it would deadlock the core. A transposed
+  word that completes during pass 0, 1 or 2 waits for pass 3 to end, while the
+  next pass waits for the word to be written, and neither moves.
+
 Receivers move arriving flits on at once, activations into their stash slot and
 gradients into a free gradient bank, so a receive buffer drains whatever the
 lanes are doing. A sample is admitted to a stash slot when its first flit arrives,
 at most 16 at a time. A gradient vector fills one of two 64-entry banks and is
 taken only while a bank is free. A bank and a stash slot are freed after the
 update push has sent them (8 and 32 beats) or, with ``CTRL.push_enable`` clear,
-when the sample's backward wave ends. Samples return in the order in which they
+when the sample's pass 3 ends. Samples return in the order in which they
 went forward.
 
 The link and scheduling rules are model-checked, and the cases, results and
@@ -426,99 +452,108 @@ the APB side starts a new request only when it sees the acknowledge low.
 8.1 Sizes
 ---------
 
-The sizes start from the specification's cell estimates and starting
-utilizations (58% in the tiles, 54% at the top with macros and tiles), and are
-derived in the table below. The floorplan scripts compute the same figures from
-the synthesized areas, so the first synthesis replaces the estimates.
+The sizes follow from the areas of the first synthesis and the tile's first
+floorplan (runs tile_synth_1, core_synth_1 and tile_place_1) and from the
+specification's starting utilizations (58% in the tiles, 54% at the top with
+macros and tiles). They are derived in the table below. The scan swap adds
+0.073 um2 to each flop. The floorplan scripts compute the same figures from the
+synthesized areas, so each later synthesis replaces them.
 
 ==============================  ===================================================
 Item                            Derivation
 ==============================  ===================================================
-Tile cell area                  22,000 cells, about 2,600 um2
-Tile core                       2,600 / 0.58 = 4,480 um2, 66.96 by 66.96 um
-                                (1,240 sites of 0.054 um, 248 rows of 0.27 um)
+Tile cell area                  1,295.9 um2 at 10,438 cells, 1,383.3 um2 after
+                                the scan swap
+Tile core                       1,383.3 / 0.58 = 2,385 um2, 48.87 by 48.87 um
+                                (905 sites of 0.054 um, 181 rows of 0.27 um)
 Tile outline                    core plus a 1.08 um margin on each side,
-                                69.12 by 69.12 um = 4,780 um2
+                                51.03 by 51.03 um = 2,604.1 um2
 Macros                          8 x (33.25 x 84.0) + 4 x (16.72 x 42.0)
-                                = 22,344 + 2,809 = 25,150 um2
-Top cell area                   15,000 cells at the tile's mean cell size,
-                                about 1,770 um2
-Placed area at the top          16 x 4,780 + 25,150 + 1,770 = 103,400 um2
-Top core at 54%                 103,400 / 0.54 = 191,500 um2
-1.2:1 core                      479.52 by 399.6 um on the site and row grid
-Top outline                     core plus a 2.16 um margin, 483.84 by 403.92 um
+                                = 22,344 + 2,809 = 25,153 um2
+Top cell area                   6,803.6 um2 at 41,524 cells, 7,857.8 um2 after
+                                the scan swap of its 14,455 flops
+Placed area at the top          16 x 2,604.1 + 25,153 + 7,857.8 = 74,676 um2
+Top core at 54%                 74,676 / 0.54 = 138,288 um2
+Core height                     (138,288 / 1.2)^0.5 = 339.47 um, rounded up to
+                                an even number of rows, 339.66 um
+Die                             343.98 um high with a 2.16 um margin, and
+                                1.2 x 343.98 = 412.776 um wide
+Core width                      412.776 - 2 x 2.16 = 408.456 um (7,564 sites),
+                                53.8% utilization
 ==============================  ===================================================
 
-The top's own share is the least certain estimate. By its storage alone (section
-10.3) the top holds about 13,000 flops, which suggests nearer 30,000 cells than
-15,000. At 13,000 scan flops of 0.36 um2 and 17,000 smaller cells its cell area
-would be about 6,100 um2 instead of 1,770 um2, and the core at 54% would be about
-489 by 408 um.
+The specification's 1.2:1 applies to the outline, which is the die, so the die
+width is exactly 1.2 times the die height (412.776 / 343.98 = 1.2000) and the
+core is 0.864 um wider than 1.2:1. Because the core height is a whole number of
+row pairs (0.54 um), 1.2 times the die height less the two x margins always
+falls on the site grid, and both margins stay 2.16 um. The floorplan check
+tests the ratio of the die.
+
+The core must also hold a spine column of four weight macros, 336 um. Here the
+utilization sets the height, 3.66 um more than the spine. With a smaller tile
+the spine sets it (the provisional tile abstract of core_floorplan_1 gave a core
+336.42 um high at 50.8%), and the outline script takes the larger of the two.
 
 8.2 Placement
 -------------
 
 The outline is wider than tall. The weight macros form a spine down the centre in
-two columns, 28 um apart, with the sequencer between them. The west column holds
-forward 0, transposed 0, forward 1 and transposed 1 from north to south, with
-their pins facing west (orientation R0). The east column holds pairs 2 and 3 in
-the same order, mirrored about the vertical axis (MY) so that the pins face east.
-The macros of a column abut, because all their pins are on one face and their
-obstructions end at M4. Each pair of macros serves the four tiles beside it, so
-the 1,024-bit word crosses only the 20 um corridor between the spine and the
-tiles.
+two columns, 28 um apart and flush with the north core edge, with the sequencer
+between them. The west column holds forward 0, transposed 0, forward 1 and
+transposed 1 from north to south, with their pins facing west (orientation R0).
+The east column holds pairs 2 and 3 in the same order, mirrored about the
+vertical axis (MY) so that the pins face east. The macros of a column abut,
+because all their pins are on one face and their obstructions end at M4. Each
+pair of macros serves the four tiles beside it, so the 1,024-bit word crosses
+only the 20 um corridor between the spine and the tiles.
 
-The strips of the estimated core from west to east are given below (x from the
-west core edge). The layout is symmetric about x = 239.76 um, and the link strips
-take what the fixed strips leave, at least 10 um each.
+The strips of the core from west to east are given below (x from the west core
+edge). The layout is symmetric about x = 204.228 um, and the link strips take
+what the fixed strips leave, at least 10 um each.
 
 ====================  ==================  ==========================================
 Strip                 x (um)              Contents
 ====================  ==================  ==========================================
-West link strip       0 to 24.27          ``u_fwd_rx``, ``u_grad_tx``
-Tile column 0         24.27 to 93.39      tiles 2, 3, 6, 7
-Channel               93.39 to 103.39     outer tiles' inputs, result chains, power
-Tile column 1         103.39 to 172.51    tiles 0, 1, 4, 5
-West corridor         172.51 to 192.51    copy select, spine and group registers
-West macro column     192.51 to 225.76    forward and transposed 0 and 1
-Sequencer strip       225.76 to 253.76    ``u_sequencer`` (issue and hold registers)
-East macro column     253.76 to 287.01    forward and transposed 2 and 3
-East corridor         287.01 to 307.01    copy select, spine and group registers
-Tile column 2         307.01 to 376.13    tiles 8, 9, 12, 13
-Channel               376.13 to 386.13    outer tiles' inputs, result chains, power
-Tile column 3         386.13 to 455.25    tiles 10, 11, 14, 15
-East link strip       455.25 to 479.52    ``u_fwd_tx``, ``u_grad_rx``
+West link strip       0 to 24.92          ``u_fwd_rx``, ``u_grad_tx``
+Tile column 0         24.92 to 75.95      tiles 2, 3, 6, 7
+Channel               75.95 to 85.95      outer tiles' inputs, result chains, power
+Tile column 1         85.95 to 136.98     tiles 0, 1, 4, 5
+West corridor         136.98 to 156.98    copy select, spine and group registers
+West macro column     156.98 to 190.23    forward and transposed 0 and 1
+Sequencer strip       190.23 to 218.23    ``u_sequencer`` (issue and hold registers)
+East macro column     218.23 to 251.48    forward and transposed 2 and 3
+East corridor         251.48 to 271.48    copy select, spine and group registers
+Tile column 2         271.48 to 322.51    tiles 8, 9, 12, 13
+Channel               322.51 to 332.51    outer tiles' inputs, result chains, power
+Tile column 3         332.51 to 383.54    tiles 10, 11, 14, 15
+East link strip       383.54 to 408.46    ``u_fwd_tx``, ``u_grad_rx``
 ====================  ==================  ==========================================
 
-The rows are given below (y from the south core edge). The spine starts 1.08 um
-below the north core edge, and the tile stack (4 x 69.12 + 3 x 6 = 294.5 um) is
-centred on it, so each macro pair spans its two tile rows and the weight nets run
-straight across the corridor.
+The rows are given below (y from the south core edge). The tile stack
+(4 x 51.03 + 3 x 6 = 222.12 um) is centred on the spine, so each macro pair spans
+its two tile rows and the weight nets run straight across the corridor.
 
 ======================  ================  ============================================
 Row                     y (um)            Contents
 ======================  ================  ============================================
-Forward 0, 2            314.52 to 398.52  macros
-Transposed 0, 2         230.52 to 314.52  macros
-Forward 1, 3            146.52 to 230.52  macros
-Transposed 1, 3         62.52 to 146.52   macros
-Tile row 0              308.64 to 377.76  upper row of pairs 0 and 2
-Tile row 1              233.52 to 302.64  lower row of pairs 0 and 2
-Tile row 2              158.40 to 227.52  upper row of pairs 1 and 3
-Tile row 3              83.28 to 152.40   lower row of pairs 1 and 3
-Stash macros            1.08 to 43.08     under the spine
-South strip             1.08 to 83.28     collector, update port and APB slave,
-                                          beside the stash macros
+Forward 0, 2            255.66 to 339.66  macros
+Transposed 0, 2         171.66 to 255.66  macros
+Forward 1, 3            87.66 to 171.66   macros
+Transposed 1, 3         3.66 to 87.66     macros
+Tile row 0              231.69 to 282.72  upper row of pairs 0 and 2
+Tile row 1              174.66 to 225.69  lower row of pairs 0 and 2
+Tile row 2              117.63 to 168.66  upper row of pairs 1 and 3
+Tile row 3              60.60 to 111.63   lower row of pairs 1 and 3
+Stash macros            2.16 to 44.16     under tile columns 1 and 2
+South strip             0 to 60.60        collector above the stash macros, update
+                                          port and APB slave beside them
 ======================  ================  ============================================
 
-The spine, the stash row and their edge gaps need 1.08 + 42 + 2.16 + 336 + 1.08 =
-382.3 um of core height. At 1.2:1 that height needs a placed area of about
-94,700 um2, and the estimate above leaves 17.3 um to spare. The tiles and macros
-alone come to 101,600 um2 at the estimated tile size, so only a tile about 11%
-smaller in area brings the placed area under that figure. The height is then set
-by the spine, and the utilization falls under 54%. The four stash macros lie in two pairs
-with an 8 um pin channel each, the west pair facing west (R0) and the east pair
-facing east (MY), with the stash logic around them and the update port below.
+The four stash macros lie in two pairs with an 8 um pin channel each, the west
+pair (x from 95.54 to 136.98) facing west (R0) and the east pair (x from 271.48
+to 312.92) facing east (MY), beside the lower end of the spine and the update
+port. The collector lies between the stash macros and row 3, where the four
+result chains end.
 
 The link pins lie on the west and east edges on M4, the update and APB pins on
 the south edge and the clock, reset and scan pins on the north edge, both on M5
@@ -563,6 +598,27 @@ valid, first, last, hold and reset) if each tile gets its own copy, 340 nets in
 all. That is 13% of the tracks, so the weight word needs no M7, and the 20 um
 corridor is sized by its registers and the 2 um macro halo on the pin face.
 
+The corridor also carries nets along the spine, on the vertical layers M3 and
+M5. The read data of the two macros of a pair meet in the copy select, and bit
+k leaves both macros at the same height, 84 um apart, so each of the 256
+copy-select nets spans at least 84 um and all 256 cross the boundary between
+the two macros. The write data of a waiting word runs along the whole column to
+the ``wd_in`` pins of its four macros, another 256 nets, and the address,
+enable and write enable of the four macros add at most 40. The worst horizontal
+cut of a corridor therefore crosses about 552 nets. The tracks that cross it
+within the 18 um left beside the halo are counted below.
+
+=====  ======  ========================  ======
+Layer  Pitch   Tracks in 18 um           Free
+=====  ======  ========================  ======
+M3     36 nm   500                       500
+M5     48 nm   375, less 7% for straps   348
+Total                                    848
+=====  ======  ========================  ======
+
+The 552 nets take 65% of the 848 tracks, so they fit without M7, whose free
+tracks over the corridor (about 180) stay in reserve.
+
 8.5 Layers
 ----------
 
@@ -596,10 +652,11 @@ the rails, to the M5 supply pins of the tiles and, through M5 straps over their
 M4 rails, to the macros.
 
 The specification's static IR-drop limit is 3% of the supply on each rail. The
-drops of the two levels add, so the limit is shared out as 1% inside the tile
-(from its M5 pins to its cells) and 2% in the top (from the M9 pins to the tile
-pins and the top's own cells). At the typical supply of 0.7 V these are 7 mV and
-14 mV. For the analysis each 256x256 macro takes 4 mW and each 256x64 macro
+drop is analysed at the sign-off's power corner (TT, 0.7 V), and every share
+below is a percentage of that corner's supply. The drops of the two levels add,
+so the limit is shared out as 1% inside the tile (from its M5 pins to its cells)
+and 2% in the top (from the M9 pins to the tile pins and the top's own cells).
+At 0.7 V these come to 7 mV and 14 mV. For the analysis each 256x256 macro takes 4 mW and each 256x64 macro
 1.5 mW, 38 mW for the twelve.
 
 9 Clocking
@@ -615,11 +672,8 @@ to one latency target.
 
 * The SRAM clock pins are sinks of the register tree, at the same target as the
   issue and spine registers, because the read stage (address capture to spine
-  register) has the least slack of the top. The macro's clock-to-output is
-  218 ps in its typical-only model, and 240 ps with the 10% derate that such a
-  model takes. That leaves 889 - 240 - 27 = 622 ps (after the setup uncertainty)
-  for the copy select, the wire and setup, an estimate until the macro has views
-  at SS and FF.
+  register) has the least slack of the top. The read stage's budget is given in
+  section 9.3.
 * Each tile's clock pin is a sink whose target is earlier by the tile's own
   insertion delay, as its Liberty model gives it, so the tile registers are
   balanced with the top registers.
@@ -627,7 +681,6 @@ to one latency target.
   arrival of their clock, so the port budgets hold as stated.
 
 The ``pclk`` tree is small and serves only the APB slave and its synchronizers.
-SRAM inputs need about one hold buffer each at FF.
 
 9.2 Tile boundary
 -----------------
@@ -635,21 +688,64 @@ SRAM inputs need about one hold buffer each at FF.
 Paths between the top and a tile are timed at each level against the budgets
 below (external delays against the mean clock arrival) and then flat across both
 levels. The top drives the tile inputs from the group registers (stage 2) and the
-hold register, and the result chain runs from flop to flop.
+hold copies of its pair (section 4.2), and the result chain runs from flop to
+flop. After the 27 ps of setup uncertainty the two levels share 862 ps.
 
-==================================================  ==========  =========================================
-Tile ports                                          Budget      Reason
-==================================================  ==========  =========================================
-``weight``, ``operand``, ``op_*``, ``hold``,        400 ps in   the top's share is a register output and
-``rst``                                                         up to about 300 um of buffered wire, and
-                                                                the tile keeps 462 ps less setup for its
-                                                                input registers and clock-gate enables
-``chain_in_*``                                      400 ps in   flop to flop across one channel, so
-``chain_out_*``                                     400 ps out  each side uses little of its share
-``scan_in``, ``scan_en``, ``test_mode``,            400 ps      scan path, idle in ``func``
-``scan_out``
-all tile ports                                      4 ns        in ``shift`` (10 ns period)
-==================================================  ==========  =========================================
+==================================  ==========  =============================================
+Tile ports                          Budget      Reason
+==================================  ==========  =============================================
+``weight``, ``operand``,            600 ps in   the top's share is a group register output and
+``op_first``, ``op_last``, ``rst``              at most about 150 um of wire across the
+                                                corridor, and the tile keeps 262 ps for input
+                                                registers at its pins
+``op_valid``, ``hold``              450 ps in   clock-gate enables, which need the larger tile
+                                                share given below
+``chain_in_*``                      650 ps in   flop to flop across one channel, and the
+``chain_out_*``                     650 ps out  driving flop's output leaves at about 200 ps
+``scan_in``, ``scan_out``           650 ps      scan path, idle in ``func``
+``scan_en``, ``test_mode``          600 ps in   constant in ``func``
+all tile ports                      5 ns        in ``shift`` (10 ns period)
+==================================  ==========  =============================================
+
+A clock gate receives the clock ahead of the registers it feeds, by its own
+delay and the buffering behind it, about 60 to 110 ps at SS (110 ps with two
+buffer levels behind the gate in the tile's first clock tree, run tile_cts_1). An
+input that enables a gate at the tile boundary therefore has that much less time
+in the tile than one that loads a register, and the gate's setup (about 65 ps
+for ICGx4) comes on top. ``op_valid`` and ``hold`` enable the gates of the tile
+input registers and the lanes, so the top's share for them is 450 ps, and the
+tile keeps 412 ps, of which about 240 ps remain for the logic after the early
+clock and the setup of the gate. The top meets the smaller share because the
+hold register is replicated once per tile group (section 4.2): each copy stands
+in its pair's corridor beside the group registers, at most about 150 um of wire
+from its four tiles.
+
+9.3 SRAM timing
+---------------
+
+The SRAM Liberty models of the kit are typical-only, so every SRAM figure below
+is an estimate that rests on them. The constraints of both levels apply to the
+SRAM cells (fakeram7_256x256 and fakeram_256x64) a late derate of 1.45 and an
+early derate of 0.72, instead of only the 10% that the sign-off asks for such a
+model. The factors come from the kit's own cells, whose SS and FF views
+differ from TT by similar ratios. The clock-to-output of DFFHQNx1 is listed
+below.
+
+=======  ========  ===========
+Corner   Delay     Ratio to TT
+=======  ========  ===========
+SS       68.9 ps   1.47
+TT       46.9 ps   1
+FF       33.8 ps   0.72
+=======  ========  ===========
+
+ICGx1 and BUFx4 give SS to TT ratios of about 1.41 to 1.45, so the late derate
+takes 1.45.
+
+The macro's clock-to-output is 218 ps in its typical model, so the read stage
+(address capture to spine register) keeps about 889 - 218 x 1.45 - 27 = 546 ps
+for the copy select, the wire and setup. At FF the same output is taken as
+218 x 0.72 = 157 ps, and the SRAM inputs need about one hold buffer each.
 
 10 Power and test
 =================
@@ -710,36 +806,94 @@ Update port                     256 + 128 + 141 + 139     664
 Total                                                     12,696
 ==============================  ========================  ========
 
-With control, counters and the registers the top will hold about 13,000 to
-14,000 ``clk`` flops, within the 16,000 of eight chains but with little room.
+The first synthesis gives the top 14,459 flops in all (run core_synth_1).
+Without the four flops of the reset synchronizers and the few ``pclk`` flops of
+the APB slave, that is about 1,800 ``clk`` flops a chain, within the
+specification's 2,000 but with little room.
 
 11 Lanes per tile
 =================
 
-The number of lanes in a tile is the parameter ``LANES_PER_TILE``, from 3 to 5
-with a default of 4. It is set once, after the first synthesis, to the value that
-brings the whole core nearest to 370,000 cells. The slice stays 64 by 256 for
-all values. The tile count stays 16, so the core count is
+The number of lanes in a tile is the parameter ``LANES_PER_TILE``, from 3 to 5.
+The rule of the plan sets it once, after the first synthesis, to the value that
+brings the whole core nearest to 370,000 cells, with the slice kept at 64 by 256
+and the tile count at 16. The memory organization and cost of each value are
+listed below.
 
-    N(L) = 16 x (T4 + (L - 4) x C_lane) + C_top
+==========  =====  ==============  =================  ===============
+Lanes/tile  Lanes  Forward macros  Transposed macros  Cycles a sample
+==========  =====  ==============  =================  ===============
+3           48     4               6                  960
+4           64     4               4                  552
+5           80     4               5                  552
+==========  =====  ==============  =================  ===============
 
-where T4 is the synthesized tile at four lanes, C_lane the cells of one
-``dfc_lane`` and C_top the top's own cells. The memory organization and cost of
-each value are listed below.
+``LANES_PER_TILE`` is 4. The rule points to five lanes, but a fifth lane adds
+cells that serve no function, which the specification excludes, as section 11.2
+shows.
 
-==========  =====  ================  ===================  ==================
-Lanes/tile  Lanes  Forward macros    Transposed macros    Cycles a sample
-==========  =====  ================  ===================  ==================
-3           48     4                 6                    960
-4           64     4                 4                    552
-5           80     4                 5                    552
-==========  =====  ================  ===================  ==================
+11.1 First synthesis
+--------------------
 
-Three lanes would cost 960 cycles a sample, above the specification's limit of
-600, so a count that points to three lanes cannot be taken without review of that
-limit. If the first synthesis points away from 4, the memory organization and
-floorplan are derived again and reviewed before the RTL changes.
+The tile was synthesized at three, four and five lanes (run tile_synth_1), and
+the top with sixteen four-lane tiles as hardened blocks and its twelve macros
+(run core_synth_1). Both runs used the slow corner and stopped before scan
+insertion. Their counts are listed below, the top's without its blocks.
 
-**Open item.** The first synthesis cell count (T4, C_lane, C_top and N(4)) is not
-yet available. It will be recorded from the run, and the choice of
-``LANES_PER_TILE`` will be stated here with it.
+===========  =====  =======  ======  ========
+Level        Lanes  Cells    Flops   Area um2
+===========  =====  =======  ======  ========
+dfc_tile     3      7,917    1,044   993.7
+dfc_tile     4      10,438   1,363   1,295.9
+dfc_tile     5      13,117   1,715   1,640.3
+top's own    4      41,524   14,459  6,803.6
+===========  =====  =======  ======  ========
+
+The core count is N(L) = 16 x T(L) + C_top, where T(L) is the tile at L lanes
+and C_top the top's own cells. It is given below for each setting.
+
+=====  ======================  =======
+Lanes  N(L)                    Cells
+=====  ======================  =======
+3      16 x 7,917 + 41,524     168,196
+4      16 x 10,438 + 41,524    208,532
+5      16 x 13,117 + 41,524    251,396
+=====  ======================  =======
+
+Every setting lies well below the 370,000 cells of the specification's
+estimate, because a lane came to about 2,600 cells against the estimated 5,500,
+while the top's own logic (41,524 cells against 15,000) is larger than estimated
+through its 14,459 flops of link buffers, output queues and gradient banks.
+Scan insertion, repair and the clock tree come on top of every count.
+
+11.2 Five lanes
+---------------
+
+A five-lane organization was derived in full and reviewed. It kept the forward
+copy and lanes 0 to 3 of every tile as with four lanes, and idled lane 4 in
+forward waves, because an output's product order forbids sharing it between
+lanes. Backward passes 0 to 2 computed 80 outputs each on all 80 lanes, and pass
+3 computed the last 16 outputs on lane 4 alone. A pass reads 80 weights a cycle,
+so the transposed copy needed five macros, 13 macros in the core, and the
+``grad_out`` queue grew to 80 entries so that 40-flit passes could follow each
+other without a wait. A sample still costs 552 cycles, because 256 outputs of 64
+products need four passes on 80 lanes as on 64.
+
+The review found that the fifth lane adds hardware with no gain in throughput
+or function. The additions are listed below.
+
+=====================================  ====================================
+Item                                   Added by the fifth lane
+=====================================  ====================================
+Tile cells                             16 x 2,679 = 42,864
+Weight macros                          one fakeram7_256x256
+Top flops                              1,153
+``grad_out`` queue                     16 entries
+Cycles a sample                        none (552 at four and at five lanes)
+Lane utilization                       from 93% to 74%
+=====================================  ====================================
+
+The specification requires every cell to serve the function and excludes logic
+added to reach a size, and it names four lanes and twelve SRAM macros. Four
+lanes are therefore kept, and the core stays at about 208,500 cells before scan
+and repair.

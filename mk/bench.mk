@@ -9,7 +9,7 @@ BENCH_JOBS  ?= 4
 PERIOD_NS   ?= 0.889
 RTL_FILES   ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MODEL_FILES ?= $(wildcard $(BENCH_DIR)/models/*.v)
+KIT_FILES   := tb/kit/ICGx1_ASAP7_75t_R.sv tb/kit/fakeram7_256x256.sv tb/kit/fakeram_256x64.sv
 TB_FILES    := tb/dfc_tb_pkg.sv \
                tb/dfc_tb_link_source.sv \
                tb/dfc_tb_link_sink.sv \
@@ -25,10 +25,10 @@ CASE_FILES  := tests/cases/numerics.hex
 # Build and run
 # ----------------------------------------------------------------------------
 
-$(BENCH_DIR)/obj/V$(BENCH_TOP): $(TB_FILES) $(RTL_FILES) $(MODEL_FILES)
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(TB_FILES) $(RTL_FILES) $(KIT_FILES)
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
-	  $(TB_FILES) $(RTL_FILES) $(MODEL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(TB_FILES) $(RTL_FILES) $(KIT_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 bench-build: | $(BENCH_DIR)

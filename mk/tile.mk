@@ -32,7 +32,7 @@ TILE_ORFS_VARS := DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
                   DONT_USE_CELLS='$(DONT_USE_ON_COMMAND_LINE)'
 
 TILE_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TILE_ORFS_VARS)
-TILE_ORFS_KEY := $(subst ',,$(TILE_ORFS_VARS))
+TILE_ORFS_KEY := $(subst $(REPO_DIR),.,$(subst ',,$(TILE_ORFS_VARS)))
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -41,6 +41,7 @@ TILE_ORFS_KEY := $(subst ',,$(TILE_ORFS_VARS))
 TILE_RTL := $(REPO_DIR)/rtl/dfc_clock_gate.sv \
             $(sort $(wildcard $(REPO_DIR)/rtl/dfc_bf16*.sv)) \
             $(sort $(wildcard $(REPO_DIR)/rtl/dfc_fp32*.sv)) \
+            $(REPO_DIR)/rtl/dfc_prefix_add.sv \
             $(REPO_DIR)/rtl/dfc_lane.sv \
             $(REPO_DIR)/rtl/dfc_tile.sv
 
@@ -50,7 +51,7 @@ TILE_SYNTH_INPUTS     := $(TILE_RTL) $(REPO_DIR)/constraints/dfc_tile/func.sdc $
 TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl \
                          $(TILE_COMMON)/scan_swap.tcl $(TILE_SETTINGS)
 TILE_PLACE_INPUTS     := $(TILE_COMMON)/scan_stitch.tcl $(TILE_SETTINGS)
-TILE_CTS_INPUTS       := $(TILE_COMMON)/post_cts.tcl $(TILE_SETTINGS)
+TILE_CTS_INPUTS       := $(TILE_COMMON)/clock_gates.tcl $(TILE_COMMON)/post_cts.tcl $(TILE_SETTINGS)
 TILE_ROUTE_INPUTS     := $(TILE_SETTINGS)
 TILE_VIEW_INPUTS      := $(TILE_COMMON)/write_views.tcl $(REPO_DIR)/constraints/dfc_tile/func.sdc
 
@@ -148,12 +149,14 @@ TILE_CHECK = env CHECK_DB=$(1) CHECK_EXPECT=$(TILE_FLOW)/expect.tcl \
 
 .PHONY: tile-check tile-check-fault
 
-tile-check: $(TILE_CHECK_DB)
+# The check reads whatever database is there and fails without one, so CI
+# builds tile-place first.
+tile-check:
 	$(TILE_ORFS) vars > /dev/null
 	$(call TILE_CHECK,$(TILE_CHECK_DB))
 
 # The check must fail on a database that breaks one expectation.
-tile-check-fault: $(TILE_CHECK_DB)
+tile-check-fault:
 	$(TILE_ORFS) vars > /dev/null
 	@mkdir -p $(TILE_BUILD)/faults
 	env FAULT_DB=$(TILE_CHECK_DB) FAULT_OUT=$(TILE_BUILD)/faults/pin_side.odb \

@@ -122,17 +122,17 @@ module dfc_bf16_multiply (
 
   // The range test uses the exponent after the normalization shift, so a
   // product of exactly 2^-126 or more stays normal.
-  logic        carry;
+  logic        significand_high;
   logic [14:0] fraction;
   logic [9:0]  biased_exponent;
   logic        overflow;
   logic        underflow;
 
-  assign carry           = stage_significand[15];
-  assign fraction        = carry ? stage_significand[14:0] : {stage_significand[13:0], 1'b0};
-  assign biased_exponent = {1'b0, stage_exponent} - 10'd127 + {9'd0, carry};
-  assign overflow        = !biased_exponent[9] && (biased_exponent[8:0] >= 9'd255);
-  assign underflow       = biased_exponent[9] || (biased_exponent == 10'd0);
+  assign significand_high = stage_significand[15];
+  assign fraction         = significand_high ? stage_significand[14:0] : {stage_significand[13:0], 1'b0};
+  assign biased_exponent  = {1'b0, stage_exponent} - 10'd127 + {9'd0, significand_high};
+  assign overflow         = !biased_exponent[9] && (biased_exponent[8:0] >= 9'd255);
+  assign underflow        = biased_exponent[9] || (biased_exponent == 10'd0);
 
   always_comb begin
     if (stage_nan) begin

@@ -363,6 +363,7 @@ module dfc_core (
   logic [7:0]  issue_address;
   logic [15:0] issue_operand;
   logic        pipe_valid;
+  logic [3:0]  hold_group;
   logic        hold_release;
   logic        forward_open;
   logic        backward_open;
@@ -383,6 +384,8 @@ module dfc_core (
     .rst               (rst),
     .scan_en           (scan_en),
     .ctrl_run          (ctrl_run),
+    .update_word_valid (word_valid),
+    .update_word_copy  (word_copy),
     .grad_flit_valid   (grad_flit_valid),
     .grad_flit_data    (grad_flit_data),
     .grad_flit_slot    (grad_flit_slot),
@@ -414,6 +417,7 @@ module dfc_core (
     .issue_operand     (issue_operand),
     .pipe_valid        (pipe_valid),
     .hold              (hold),
+    .hold_group        (hold_group),
     .hold_release      (hold_release),
     .forward_open      (forward_open),
     .backward_open     (backward_open),
@@ -527,7 +531,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (scan_in[15:8]),
     .scan_out        (tile_scan[0]),
-    .hold            (hold),
+    .hold            (hold_group[0]),
     .op_valid        (group_valid[0]),
     .op_first        (group_first[0]),
     .op_last         (group_last[0]),
@@ -547,7 +551,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[0]),
     .scan_out        (tile_scan[1]),
-    .hold            (hold),
+    .hold            (hold_group[0]),
     .op_valid        (group_valid[0]),
     .op_first        (group_first[0]),
     .op_last         (group_last[0]),
@@ -567,7 +571,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (scan_in[7:0]),
     .scan_out        (tile_scan[2]),
-    .hold            (hold),
+    .hold            (hold_group[0]),
     .op_valid        (group_valid[0]),
     .op_first        (group_first[0]),
     .op_last         (group_last[0]),
@@ -587,7 +591,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[2]),
     .scan_out        (tile_scan[3]),
-    .hold            (hold),
+    .hold            (hold_group[0]),
     .op_valid        (group_valid[0]),
     .op_first        (group_first[0]),
     .op_last         (group_last[0]),
@@ -607,7 +611,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[1]),
     .scan_out        (tile_scan[4]),
-    .hold            (hold),
+    .hold            (hold_group[1]),
     .op_valid        (group_valid[1]),
     .op_first        (group_first[1]),
     .op_last         (group_last[1]),
@@ -627,7 +631,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[4]),
     .scan_out        (tile_scan[5]),
-    .hold            (hold),
+    .hold            (hold_group[1]),
     .op_valid        (group_valid[1]),
     .op_first        (group_first[1]),
     .op_last         (group_last[1]),
@@ -647,7 +651,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[3]),
     .scan_out        (tile_scan[6]),
-    .hold            (hold),
+    .hold            (hold_group[1]),
     .op_valid        (group_valid[1]),
     .op_first        (group_first[1]),
     .op_last         (group_last[1]),
@@ -667,7 +671,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[6]),
     .scan_out        (tile_scan[7]),
-    .hold            (hold),
+    .hold            (hold_group[1]),
     .op_valid        (group_valid[1]),
     .op_first        (group_first[1]),
     .op_last         (group_last[1]),
@@ -687,7 +691,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (scan_in[23:16]),
     .scan_out        (tile_scan[8]),
-    .hold            (hold),
+    .hold            (hold_group[2]),
     .op_valid        (group_valid[2]),
     .op_first        (group_first[2]),
     .op_last         (group_last[2]),
@@ -707,7 +711,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[8]),
     .scan_out        (tile_scan[9]),
-    .hold            (hold),
+    .hold            (hold_group[2]),
     .op_valid        (group_valid[2]),
     .op_first        (group_first[2]),
     .op_last         (group_last[2]),
@@ -727,7 +731,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (scan_in[31:24]),
     .scan_out        (tile_scan[10]),
-    .hold            (hold),
+    .hold            (hold_group[2]),
     .op_valid        (group_valid[2]),
     .op_first        (group_first[2]),
     .op_last         (group_last[2]),
@@ -747,7 +751,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[10]),
     .scan_out        (tile_scan[11]),
-    .hold            (hold),
+    .hold            (hold_group[2]),
     .op_valid        (group_valid[2]),
     .op_first        (group_first[2]),
     .op_last         (group_last[2]),
@@ -767,7 +771,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[9]),
     .scan_out        (tile_scan[12]),
-    .hold            (hold),
+    .hold            (hold_group[3]),
     .op_valid        (group_valid[3]),
     .op_first        (group_first[3]),
     .op_last         (group_last[3]),
@@ -787,7 +791,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[12]),
     .scan_out        (tile_scan[13]),
-    .hold            (hold),
+    .hold            (hold_group[3]),
     .op_valid        (group_valid[3]),
     .op_first        (group_first[3]),
     .op_last         (group_last[3]),
@@ -807,7 +811,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[11]),
     .scan_out        (tile_scan[14]),
-    .hold            (hold),
+    .hold            (hold_group[3]),
     .op_valid        (group_valid[3]),
     .op_first        (group_first[3]),
     .op_last         (group_last[3]),
@@ -827,7 +831,7 @@ module dfc_core (
     .test_mode       (test_mode),
     .scan_in         (tile_scan[14]),
     .scan_out        (tile_scan[15]),
-    .hold            (hold),
+    .hold            (hold_group[3]),
     .op_valid        (group_valid[3]),
     .op_first        (group_first[3]),
     .op_last         (group_last[3]),
@@ -890,9 +894,9 @@ module dfc_core (
   assign run_credits = run_backward ? grad_credits : fwd_credits;
 
   hold_within_three_cycles : assert property (@(posedge clk) disable iff (rst)
-    ($past(run_open && (run_credits == 6'd0), 2) && $past(run_open) && ($past(run_backward, 2) == $past(run_backward))) |-> hold);
+    ($past(run_open && (run_credits == 6'd0), 2) && $past(run_open) && ($past(run_backward, 2) == $past(run_backward))) |-> (hold_group == 4'hF));
 
   release_within_three_cycles : assert property (@(posedge clk) disable iff (rst)
-    ($past(run_credits != 6'd0, 2) && ($past(run_backward, 2) == $past(run_backward))) |-> !hold);
+    ($past(run_credits != 6'd0, 2) && ($past(run_backward, 2) == $past(run_backward))) |-> (hold_group == 4'h0));
 
 endmodule

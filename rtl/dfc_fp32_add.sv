@@ -7,6 +7,7 @@ module dfc_fp32_add (
   input  logic        clk,
   input  logic        test_enable,
   input  logic [3:0]  stage_enable,
+  input  logic        clear_a,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   output logic [31:0] sum
@@ -52,30 +53,38 @@ module dfc_fp32_add (
   // Stage 1: classify, order by magnitude, exponent difference
   // --------------------------------------------------------------------------
 
-  logic [7:0] exponent_a;
-  logic [7:0] exponent_b;
-  logic       a_nan;
-  logic       b_nan;
-  logic       a_inf;
-  logic       b_inf;
+  // clear_a makes operand A read as +0. It enters after the compare and the
+  // exponent differences, which work on the raw operand, so the injection
+  // select stays off the longest path of the loop. A cleared A counts as the
+  // smaller operand even against a zero B, which gives the same sum.
+  logic [31:0] cleared_a;
+  logic [7:0]  exponent_a;
+  logic [7:0]  exponent_b;
+  logic        a_nan;
+  logic        b_nan;
+  logic        a_inf;
+  logic        b_inf;
 
+  assign cleared_a  = clear_a ? 32'h00000000 : operand_a;
   assign exponent_a = operand_a[30:23];
   assign exponent_b = operand_b[30:23];
-  assign a_nan      = (exponent_a == 8'hFF) && (operand_a[22:0] != 23'h000000);
+  assign a_nan      = (cleared_a[30:23] == 8'hFF) && (cleared_a[22:0] != 23'h000000);
   assign b_nan      = (exponent_b == 8'hFF) && (operand_b[22:0] != 23'h000000);
-  assign a_inf      = (exponent_a == 8'hFF) && (operand_a[22:0] == 23'h000000);
+  assign a_inf      = (cleared_a[30:23] == 8'hFF) && (cleared_a[22:0] == 23'h000000);
   assign b_inf      = (exponent_b == 8'hFF) && (operand_b[22:0] == 23'h000000);
 
   // Both exponent differences are formed beside the magnitude compare. The
   // shift and exponent follow the exponent order alone, which agrees with
   // the magnitude order whenever the exponents differ.
   logic       a_larger;
+  logic       a_lower;
   logic [8:0] difference_ab;
   logic [8:0] difference_ba;
   logic [4:0] shift_ab;
   logic [4:0] shift_ba;
 
-  assign a_larger      = at_least({1'b0, operand_a[30:0]}, {1'b0, operand_b[30:0]});
+  assign a_larger = !clear_a && at_least({1'b0, operand_a[30:0]}, {1'b0, operand_b[30:0]});
+
   dfc_prefix_add #(.WIDTH(9)) u_difference_ab (
     .left     ({1'b0, exponent_a}),
     .right    ({1'b1, ~exponent_b}),
@@ -90,13 +99,14 @@ module dfc_fp32_add (
     .sum      (difference_ba)
   );
 
-  assign shift_ab      = (difference_ab[8:5] != 4'h0) ? 5'd31 : difference_ab[4:0];
-  assign shift_ba      = (difference_ba[8:5] != 4'h0) ? 5'd31 : difference_ba[4:0];
+  assign a_lower  = clear_a || difference_ab[8];
+  assign shift_ab = (difference_ab[8:5] != 4'h0) ? 5'd31 : difference_ab[4:0];
+  assign shift_ba = (difference_ba[8:5] != 4'h0) ? 5'd31 : difference_ba[4:0];
 
   logic [23:0] significand_a;
   logic [23:0] significand_b;
 
-  assign significand_a = {exponent_a != 8'h00, operand_a[22:0]};
+  assign significand_a = {cleared_a[30:23] != 8'h00, cleared_a[22:0]};
   assign significand_b = {exponent_b != 8'h00, operand_b[22:0]};
 
   logic        order_clk;
@@ -116,14 +126,17 @@ module dfc_fp32_add (
     .gated_clk   (order_clk)
   );
 
+  // A cleared A takes shift 0. Any shift of zero gives zero, but the fixed
+  // value keeps the unset feedback register after reset from turning the
+  // first sums unknown in a four-state simulation.
   always_ff @(posedge order_clk) begin
     order_large    <= a_larger ? significand_a : significand_b;
     order_small    <= a_larger ? significand_b : significand_a;
-    order_exponent <= difference_ab[8] ? exponent_b : exponent_a;
-    order_shift    <= difference_ab[8] ? shift_ba : shift_ab;
-    order_sign     <= a_larger ? operand_a[31] : operand_b[31];
-    order_subtract <= operand_a[31] ^ operand_b[31];
-    order_nan      <= a_nan || b_nan || (a_inf && b_inf && (operand_a[31] != operand_b[31]));
+    order_exponent <= a_lower ? exponent_b : exponent_a;
+    order_shift    <= clear_a ? 5'd0 : difference_ab[8] ? shift_ba : shift_ab;
+    order_sign     <= a_larger ? cleared_a[31] : operand_b[31];
+    order_subtract <= cleared_a[31] ^ operand_b[31];
+    order_nan      <= a_nan || b_nan || (a_inf && b_inf && (cleared_a[31] != operand_b[31]));
     order_inf      <= a_inf || b_inf;
   end
 

@@ -145,11 +145,7 @@ module dfc_lane (
   // Add ring, stages 6 to 9
   // --------------------------------------------------------------------------
 
-  logic [31:0] ring_a;
-  logic [3:0]  ring_enable;
-
-  // zero injection
-  assign ring_a = product_inject ? 32'h00000000 : ring_sum;
+  logic [3:0] ring_enable;
 
   assign ring_enable[0] = (product_valid || drain_reduce) && !hold;
   assign ring_enable[1] = ring_valid[0] && !hold;
@@ -160,7 +156,8 @@ module dfc_lane (
     .clk          (clk),
     .test_enable  (test_enable),
     .stage_enable (ring_enable),
-    .operand_a    (ring_a),
+    .clear_a      (product_inject),
+    .operand_a    (ring_sum),
     .operand_b    (addend),
     .sum          (ring_sum)
   );

@@ -18,20 +18,24 @@ module dfc_prefix_add #(
   assign half_sum = left ^ right;
 
   // prefix tree over generate and propagate
-  always_comb begin
+  function automatic logic [WIDTH-1:0] carries(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic c);
     logic [WIDTH-1:0] generate_bits;
     logic [WIDTH-1:0] propagate_bits;
-    generate_bits    = left & right;
-    propagate_bits   = half_sum;
-    generate_bits[0] = generate_bits[0] || (propagate_bits[0] && carry_in);
-    for (int distance = 1; distance < WIDTH; distance = distance * 2) begin
-      for (int i = WIDTH - 1; i >= distance; i--) begin
-        generate_bits[i]  = generate_bits[i] || (propagate_bits[i] && generate_bits[i-distance]);
-        propagate_bits[i] = propagate_bits[i] && propagate_bits[i-distance];
+    generate_bits    = a & b;
+    propagate_bits   = a ^ b;
+    generate_bits[0] = generate_bits[0] || (propagate_bits[0] && c);
+    for (int level = 0; level < $clog2(WIDTH); level++) begin
+      for (int i = WIDTH - 1; i >= 0; i--) begin
+        if (i >= (1 << level)) begin
+          generate_bits[i]  = generate_bits[i] || (propagate_bits[i] && generate_bits[i-(1<<level)]);
+          propagate_bits[i] = propagate_bits[i] && propagate_bits[i-(1<<level)];
+        end
       end
     end
-    carry = {generate_bits[WIDTH-2:0], carry_in};
-  end
+    return {generate_bits[WIDTH-2:0], c};
+  endfunction
+
+  assign carry = carries(left, right, carry_in);
 
   assign sum = half_sum ^ carry;
 

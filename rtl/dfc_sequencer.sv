@@ -9,6 +9,8 @@ module dfc_sequencer (
   input  logic         scan_en,
 
   input  logic         ctrl_run,
+  input  logic         update_word_valid,
+  input  logic         update_word_copy,
 
   input  logic         grad_flit_valid,
   input  logic [31:0]  grad_flit_data,
@@ -46,6 +48,7 @@ module dfc_sequencer (
 
   input  logic         pipe_valid,
   output logic         hold,
+  output logic [3:0]   hold_group,
   output logic         hold_release,
   output logic         forward_open,
   output logic         backward_open,
@@ -153,8 +156,7 @@ module dfc_sequencer (
   logic       launch_backward;
   logic [3:0] launch_slot;
   logic [1:0] launch_pass;
-  logic       launch_bank;
-  logic       run_bank;
+  logic       backward_bank;
   logic [2:0] passes_launched;
   logic       done_wait;
   logic       issuing;
@@ -164,26 +166,35 @@ module dfc_sequencer (
   logic       launch_backward_now;
   logic       launch_forward_now;
 
+  // A waiting update word is written before a wave opens its copy, so a run of
+  // waves on one copy cannot keep the word out. Passes 1 to 3 find the
+  // transposed copy already open and do not wait.
+  logic forward_word_waits;
+  logic transposed_word_waits;
+
+  assign forward_word_waits    = update_word_valid & ~update_word_copy;
+  assign transposed_word_waits = update_word_valid & update_word_copy & (passes_launched == 3'd0);
+
   assign launch_free         = ctrl_run & ~launch_valid & ~issuing;
-  assign backward_ready      = bank_full[run_bank] & (passes_launched != 3'd4) & grad_room;
+  assign backward_ready      = bank_full[backward_bank] & (passes_launched != 3'd4) & grad_room;
   assign forward_ready       = slot_stored[forward_slot] & fwd_room;
-  assign launch_backward_now = launch_free & backward_ready;
-  assign launch_forward_now  = launch_free & ~backward_ready & forward_ready;
+  assign launch_backward_now = launch_free & backward_ready & ~transposed_word_waits;
+  assign launch_forward_now  = launch_free & ~backward_ready & forward_ready & ~forward_word_waits;
 
   // --------------------------------------------------------------------------
   // Issue
   // --------------------------------------------------------------------------
 
-  logic       advance;
-  logic [3:0] gap_count;
-  logic       start;
-  logic       load;
-  logic [7:0] issue_count;
-  logic [1:0] run_pass;
-  logic [7:0] op_index;
-  logic       op_backward;
-  logic       op_last;
-  logic [7:0] op_address;
+  logic        advance;
+  logic [3:0]  gap_count;
+  logic        start;
+  logic        load;
+  logic [7:0]  issue_count;
+  logic [1:0]  run_pass;
+  logic [7:0]  op_index;
+  logic        op_backward;
+  logic        op_last;
+  logic [7:0]  op_address;
   logic [15:0] op_operand;
   logic [31:0] op_gradient_pair;
 
@@ -195,7 +206,7 @@ module dfc_sequencer (
   assign op_last     = op_backward ? (op_index[5:0] == 6'd63) : (op_index == 8'd255);
   assign op_address  = op_backward ? {(start ? launch_pass : run_pass), op_index[5:0]} : op_index;
 
-  assign op_gradient_pair = bank_entry[start ? launch_bank : run_bank][op_index[5:1]];
+  assign op_gradient_pair = bank_entry[backward_bank][op_index[5:1]];
   assign op_operand       = op_backward ? op_gradient_pair[16*op_index[0] +: 16] : operand_word[16*op_index[1:0] +: 16];
   assign operand_take     = load & ~op_backward & (op_index[1:0] == 2'd3);
 
@@ -279,12 +290,10 @@ module dfc_sequencer (
       launch_backward <= 1'b0;
       launch_slot     <= 4'd0;
       launch_pass     <= 2'd0;
-      launch_bank     <= 1'b0;
     end else begin
       launch_backward <= launch_backward_now;
-      launch_slot     <= launch_backward_now ? bank_slot[run_bank] : forward_slot;
+      launch_slot     <= launch_backward_now ? bank_slot[backward_bank] : forward_slot;
       launch_pass     <= passes_launched[1:0];
-      launch_bank     <= run_bank;
     end
   end
 
@@ -325,7 +334,7 @@ module dfc_sequencer (
       bank_busy       <= 2'd0;
       bank_full       <= 2'd0;
       fill_bank       <= 1'b0;
-      run_bank        <= 1'b0;
+      backward_bank   <= 1'b0;
       passes_launched <= 3'd0;
       done_wait       <= 1'b0;
     end else begin
@@ -353,7 +362,7 @@ module dfc_sequencer (
         end
         if (grad_take & (fill_bank == 1'(b)) & (grad_flit_index == 7'd31)) begin
           bank_full[b] <= 1'b1;
-        end else if (done_now & (run_bank == 1'(b))) begin
+        end else if (done_now & (backward_bank == 1'(b))) begin
           bank_full[b] <= 1'b0;
         end
       end
@@ -372,7 +381,7 @@ module dfc_sequencer (
         done_wait <= 1'b0;
       end
       if (done_now) begin
-        run_bank <= ~run_bank;
+        backward_bank <= ~backward_bank;
       end
     end
   end
@@ -385,8 +394,8 @@ module dfc_sequencer (
       done_bank  <= 1'b0;
     end else begin
       done_valid <= done_now;
-      done_slot  <= bank_slot[run_bank];
-      done_bank  <= run_bank;
+      done_slot  <= bank_slot[backward_bank];
+      done_bank  <= backward_bank;
     end
   end
 
@@ -394,8 +403,9 @@ module dfc_sequencer (
   // Credit hold
   // --------------------------------------------------------------------------
 
-  // The spine register is stage c+2 of the hold path. It drives the tiles and
-  // every stage from the issue register on, so all of them freeze together.
+  // The spine register is stage c+2 of the hold path. Each macro pair's tiles
+  // take their own copy of it to split the fanout, and every stage from the
+  // issue register on takes the same value, so all of them freeze together.
   logic hold_next;
 
   assign run_open     = issuing | issue_valid | pipe_valid;
@@ -404,9 +414,11 @@ module dfc_sequencer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold <= 1'b0;
+      hold       <= 1'b0;
+      hold_group <= 4'd0;
     end else begin
-      hold <= hold_next;
+      hold       <= hold_next;
+      hold_group <= {4{hold_next}};
     end
   end
 
@@ -424,6 +436,6 @@ module dfc_sequencer (
     end
   end
 
-  assign banks_in_use = {1'b0, bank_busy[0]} + {1'b0, bank_busy[1]};
+  assign banks_in_use = bank_busy;
 
 endmodule

@@ -194,15 +194,18 @@ module dfc_stash (
   // Arbitration and macros
   // --------------------------------------------------------------------------
 
-  logic [3:0]  wave_on;
-  logic [3:0]  write_on;
-  logic [3:0]  mask_on;
-  logic [3:0]  update_on;
-  logic [63:0] read_data [4];
+  logic [3:0]   wave_on;
+  logic [3:0]   write_on;
+  logic [3:0]   mask_on;
+  logic [3:0]   update_on;
+  logic [3:0]   macro_enable;
+  logic [3:0]   macro_write;
+  logic [31:0]  macro_address;
+  logic [255:0] macro_read_data;
+  logic [63:0]  read_data [4];
 
   for (genvar q = 0; q < 4; q++) begin : slot_macro
 
-    logic       enable;
     logic [7:0] address;
 
     // wave read, then arrival write, then mask read, then update read
@@ -210,8 +213,6 @@ module dfc_stash (
     assign write_on[q]  = pend_valid & (pend_slot[3:2] == q) & ~wave_on[q];
     assign mask_on[q]   = mask_req & (mask_slot[3:2] == q) & ~wave_on[q] & ~write_on[q];
     assign update_on[q] = update_req & (update_slot[3:2] == q) & ~wave_on[q] & ~write_on[q] & ~mask_on[q];
-
-    assign enable = (wave_on[q] | write_on[q] | mask_on[q] | update_on[q]) & ~rst;
 
     always_comb begin
       if (wave_on[q]) begin
@@ -225,16 +226,22 @@ module dfc_stash (
       end
     end
 
-    dfc_sram_256x64 u_slot_macro (
-      .clk          (clk),
-      .enable       (enable),
-      .write_enable (write_on[q] & ~rst),
-      .address      (address),
-      .write_data   (pend_data),
-      .read_data    (read_data[q])
-    );
+    assign macro_enable[q]         = (wave_on[q] | write_on[q] | mask_on[q] | update_on[q]) & ~rst;
+    assign macro_write[q]          = write_on[q] & ~rst;
+    assign macro_address[8*q +: 8] = address;
+    assign read_data[q]            = macro_read_data[64*q +: 64];
 
   end
+
+  // The instance array keeps the names u_slot_macro[q] for the floorplan.
+  dfc_sram_256x64 u_slot_macro [3:0] (
+    .clk          (clk),
+    .enable       (macro_enable),
+    .write_enable (macro_write),
+    .address      (macro_address),
+    .write_data   (pend_data),
+    .read_data    (macro_read_data)
+  );
 
   assign write_grant  = |write_on;
   assign mask_grant   = |mask_on;

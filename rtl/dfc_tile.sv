@@ -128,16 +128,34 @@ module dfc_tile #(
   // all lanes run in lockstep
   assign load = lane_valid[0];
 
+  // Every tile of a column loads on the same edge, so the flits from above
+  // arrive on consecutive cycles right after a load. The top stage is clocked
+  // from the load until chain_in falls, which keeps chain_in_valid out of the
+  // clock gate enable, where its port budget is shortest.
+  logic chain_active;
+
+  always_ff @(posedge clk) begin
+    if (tile_rst) begin
+      chain_active <= 1'b0;
+    end else begin
+      chain_active <= load || (chain_active && chain_in_valid);
+    end
+  end
+
   for (genvar f = 0; f < FLITS; f++) begin : g_stage
     logic        stage_clk;
     logic [31:0] data;
 
+    logic stage_enable;
+
     if (f == FLITS - 1) begin : g_top
       assign above_valid[f] = chain_in_valid;
       assign above_data[f]  = chain_in_data;
+      assign stage_enable   = load || chain_active;
     end else begin : g_inner
       assign above_valid[f] = stage_valid[f+1];
       assign above_data[f]  = stage_data[f+1];
+      assign stage_enable   = load || stage_valid[f+1];
     end
 
     always_ff @(posedge clk) begin
@@ -150,7 +168,7 @@ module dfc_tile #(
 
     dfc_clock_gate u_gate_stage (
       .clk         (clk),
-      .enable      (load || above_valid[f]),
+      .enable      (stage_enable),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );
@@ -176,5 +194,9 @@ module dfc_tile #(
   // a result load never overwrites a flit still passing down the chain
   chain_free_at_load : assert property (@(posedge clk) disable iff (tile_rst)
     !load || (above_valid == '0));
+
+  // flits from above come only in the train that follows a load
+  chain_in_after_load : assert property (@(posedge clk) disable iff (tile_rst)
+    !chain_in_valid || chain_active);
 
 endmodule

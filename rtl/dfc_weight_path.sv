@@ -122,44 +122,47 @@ module dfc_weight_path (
   assign transposed_read = (address_load & issue_backward)  | (reread & address_backward);
   assign read_address    = hold ? address_word : issue_address;
 
-  logic [255:0] forward_data    [4];
-  logic [255:0] transposed_data [4];
+  logic [3:0]    forward_write;
+  logic [3:0]    transposed_write;
+  logic [3:0]    forward_enable;
+  logic [3:0]    transposed_enable;
+  logic [31:0]   forward_address;
+  logic [31:0]   transposed_address;
+  logic [1023:0] forward_read_data;
+  logic [1023:0] transposed_read_data;
+  logic [255:0]  forward_data    [4];
+  logic [255:0]  transposed_data [4];
 
   for (genvar m = 0; m < 4; m++) begin : pair
-
-    logic       forward_write;
-    logic       transposed_write;
-    logic       forward_enable;
-    logic       transposed_enable;
-    logic [7:0] forward_address;
-    logic [7:0] transposed_address;
-
-    assign forward_write      = word_accept & ~word_copy & (word_macro == m);
-    assign transposed_write   = word_accept & word_copy  & (word_macro == m);
-    assign forward_enable     = (forward_read | forward_write) & ~rst;
-    assign transposed_enable  = (transposed_read | transposed_write) & ~rst;
-    assign forward_address    = forward_write ? word_index : read_address;
-    assign transposed_address = transposed_write ? word_index : read_address;
-
-    dfc_sram_256x256 u_forward (
-      .clk          (clk),
-      .enable       (forward_enable),
-      .write_enable (forward_write & ~rst),
-      .address      (forward_address),
-      .write_data   (word_data),
-      .read_data    (forward_data[m])
-    );
-
-    dfc_sram_256x256 u_transposed (
-      .clk          (clk),
-      .enable       (transposed_enable),
-      .write_enable (transposed_write & ~rst),
-      .address      (transposed_address),
-      .write_data   (word_data),
-      .read_data    (transposed_data[m])
-    );
-
+    assign forward_write[m]             = word_accept & ~word_copy & (word_macro == m) & ~rst;
+    assign transposed_write[m]          = word_accept & word_copy  & (word_macro == m) & ~rst;
+    assign forward_enable[m]            = (forward_read | forward_write[m]) & ~rst;
+    assign transposed_enable[m]         = (transposed_read | transposed_write[m]) & ~rst;
+    assign forward_address[8*m +: 8]    = forward_write[m] ? word_index : read_address;
+    assign transposed_address[8*m +: 8] = transposed_write[m] ? word_index : read_address;
+    assign forward_data[m]              = forward_read_data[256*m +: 256];
+    assign transposed_data[m]           = transposed_read_data[256*m +: 256];
   end
+
+  // Instance arrays keep the names u_forward[m] and u_transposed[m] for the
+  // floorplan.
+  dfc_sram_256x256 u_forward [3:0] (
+    .clk          (clk),
+    .enable       (forward_enable),
+    .write_enable (forward_write),
+    .address      (forward_address),
+    .write_data   (word_data),
+    .read_data    (forward_read_data)
+  );
+
+  dfc_sram_256x256 u_transposed [3:0] (
+    .clk          (clk),
+    .enable       (transposed_enable),
+    .write_enable (transposed_write),
+    .address      (transposed_address),
+    .write_data   (word_data),
+    .read_data    (transposed_read_data)
+  );
 
   // --------------------------------------------------------------------------
   // Spine and group registers (cycle 2)

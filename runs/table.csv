@@ -1,3 +1,9 @@
 run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells
 tile_synth_1,2026-12-20,uncommitted,dfc_tile,synth,,,,,,1295.9,10438
 core_synth_1,2026-12-20,uncommitted,dfc_core,synth,,,,,,6803.6,41524
+tile_place_1,2026-12-20,uncommitted,dfc_tile,place,10.7,0.0,-10.0,,,1365.2,10152
+core_floorplan_1,2026-12-20,uncommitted,dfc_core,floorplan,,,,,,7857.8,41524
+tile_cts_1,2026-12-20,uncommitted,dfc_tile,cts,-22.7,-22.7,9.9,,,1490.3,11063
+tile_cts_2,2026-12-20,uncommitted,dfc_tile,cts,-14.0,-14.0,9.9,,,1484.7,10974
+tile_place_2,2026-12-20,747f575+,dfc_tile,place,0.5,0.0,-10.0,,,1374.7,10082
+tile_cts_3,2026-12-20,747f575+,dfc_tile,cts,-8.7,-8.7,10.0,,,1498.0,10948

@@ -20,6 +20,7 @@ module dfc_core_tb;
   localparam int    MEASURE_LAST      = 19;
   localparam int    HALF_RATE_SAMPLES = 8;
   localparam int    STALL_CYCLES      = 20000;
+  localparam int    DIAGNOSTIC_WORDS  = 4;
   localparam string NUMERICS_FILE     = "tests/cases/numerics.hex";
   localparam int    NUMERICS_SAMPLES  = 8;
   localparam int    NUMERICS_WORDS    = 16384 + NUMERICS_SAMPLES * 640 + NUMERICS_SAMPLES;
@@ -210,7 +211,6 @@ module dfc_core_tb;
     .upd_in_data   (upd_in_data),
     .upd_in_addr   (upd_in_addr),
     .upd_in_ready  (upd_in_ready),
-    .upd_out_valid (upd_out_valid),
     .upd_out_ready (upd_out_ready)
   );
 
@@ -276,7 +276,6 @@ module dfc_core_tb;
   logic [15:0] file_dx [MAX_SAMPLES][INPUTS];
 
   logic [31:0] random_state;
-  int          expected_error;
 
   initial begin
     epoch_first        = 0;
@@ -296,7 +295,6 @@ module dfc_core_tb;
     backward_count     = 0;
     push_count         = 0;
     file_results       = 0;
-    expected_error     = 0;
   end
 
   function automatic int slot_of(input int sample);
@@ -318,13 +316,11 @@ module dfc_core_tb;
   int     folded [2];
   logic [139:0] pending_half;
   bit     have_pending_half;
-  int     beat_order_errors;
 
   initial begin
     folded[0]         = 0;
     folded[1]         = 0;
     have_pending_half = 0;
-    beat_order_errors = 0;
     for (int n = 0; n < LANES * INPUTS; n++) begin
       forward_base[n / INPUTS][n % INPUTS]    = 16'd0;
       transposed_base[n / INPUTS][n % INPUTS] = 16'd0;
@@ -356,6 +352,14 @@ module dfc_core_tb;
     end
   endfunction
 
+  function automatic int words_since_reset();
+    int count;
+    count = 0;
+    foreach (forward_log[k]) if (forward_log[k].cycle > reset_low_cycle) count++;
+    foreach (transposed_log[k]) if (transposed_log[k].cycle > reset_low_cycle) count++;
+    return count;
+  endfunction
+
   // The newest weights, for stimulus that wants to rewrite a word
   function automatic logic [255:0] current_word(input bit copy, input int macro, input int index);
     fold(copy, log_size(copy));
@@ -383,7 +387,8 @@ module dfc_core_tb;
   function automatic void check_wave(input bit copy, input int sample, input logic [15:0] got [INPUTS],
                                      input longint input_cycle, input longint output_cycle);
     int          outputs;
-    int          low, high, chosen, mismatches, first;
+    int          low, high, start, last, chosen, mismatches, first;
+    string       nearby;
     logic [15:0] expected [INPUTS];
     bit          wrong [INPUTS];
     logic [15:0] first_expected [INPUTS];
@@ -402,7 +407,11 @@ module dfc_core_tb;
       high = folded[copy];
     end
 
-    fold(copy, low);
+    // Start a few words before the allowed range, so that a failure can say
+    // which prefix the results match.
+    start = low - DIAGNOSTIC_WORDS;
+    if (start < folded[copy]) start = folded[copy];
+    fold(copy, start);
     for (int n = 0; n < LANES * INPUTS; n++)
       work[n / INPUTS][n % INPUTS] = copy ? transposed_base[n / INPUTS][n % INPUTS] : forward_base[n / INPUTS][n % INPUTS];
     mismatches = 0;
@@ -412,32 +421,47 @@ module dfc_core_tb;
       if (wrong[n]) mismatches++;
     end
 
-    first_expected = expected;
-    first_wrong    = wrong;
-    first_count    = mismatches;
-    chosen = low;
-    while (mismatches > 0 && chosen < high) begin
-      entry = log_entry(copy, chosen);
-      apply_word(work, copy, entry.macro, entry.index, entry.data);
-      first = word_first_output(copy, entry.macro, entry.index);
-      for (int n = first; n < first + 16; n++) begin
-        if (wrong[n]) mismatches--;
-        expected[n] = expected_output(copy, sample, n);
-        wrong[n]    = expected[n] !== got[n];
-        if (wrong[n]) mismatches++;
+    last    = high + DIAGNOSTIC_WORDS;
+    if (last > log_size(copy)) last = log_size(copy);
+    chosen  = -1;
+    nearby = "";
+    for (int k = start; k <= last && chosen < 0; k++) begin
+      if (k == low) begin
+        first_expected = expected;
+        first_wrong    = wrong;
+        first_count    = mismatches;
       end
-      chosen++;
+      if (mismatches == 0 && k >= low && k <= high) chosen = k;
+      else if (mismatches == 0) nearby = {nearby, $sformatf(" %0d", k)};
+      if (chosen < 0 && k < last) begin
+        entry = log_entry(copy, k);
+        apply_word(work, copy, entry.macro, entry.index, entry.data);
+        first = word_first_output(copy, entry.macro, entry.index);
+        for (int n = first; n < first + 16; n++) begin
+          if (wrong[n]) mismatches--;
+          expected[n] = expected_output(copy, sample, n);
+          wrong[n]    = expected[n] !== got[n];
+          if (wrong[n]) mismatches++;
+        end
+      end
     end
 
-    if (mismatches > 0) begin
+    if (chosen < 0) begin
       fail($sformatf("%s sample %0d (slot %0d): results differ for every weight prefix %0d..%0d, %0d of %0d at the first",
                      what, sample, slot_of(sample), low, high, first_count, outputs));
+      $display("  input complete at cycle %0d, first result flit at cycle %0d; prefixes that match instead:%s",
+               input_cycle, output_cycle, nearby == "" ? " none" : nearby);
+      for (int k = start; k < last; k++) begin
+        entry = log_entry(copy, k);
+        $display("  %s word %0d (macro %0d word %0d) accepted at cycle %0d", what, k, entry.macro, entry.index, entry.cycle);
+      end
       for (int n = 0, shown = 0; n < outputs && shown < 4; n++)
         if (first_wrong[n]) begin
           $display("  %s sample %0d flit %0d half %0d (output %0d): expected %h got %h",
                    what, sample, n / 2, n % 2, n, first_expected[n], got[n]);
           shown++;
         end
+      chosen = low;
     end
     fold(copy, chosen);
   endfunction
@@ -581,7 +605,6 @@ module dfc_core_tb;
     if (upd_in_valid && upd_in_ready) begin
       if (reset_quiet()) fail("upd_in beat accepted during reset");
       if (!upd_in_addr[0]) begin
-        if (have_pending_half) beat_order_errors++;
         pending_half      = {upd_in_addr, upd_in_data};
         have_pending_half = 1;
       end else if (have_pending_half && pending_half[139:129] == upd_in_addr[11:1]) begin
@@ -592,8 +615,6 @@ module dfc_core_tb;
         if (upd_in_addr[11]) transposed_log.push_back(entry);
         else                 forward_log.push_back(entry);
         have_pending_half = 0;
-      end else begin
-        beat_order_errors++;
       end
     end
   end
@@ -860,25 +881,39 @@ module dfc_core_tb;
 
   task automatic run_backpressure();
     logic [31:0] hold_cycles;
+    logic [31:0] status;
     bit          error;
     bit          stop;
+    bit          hold_seen;
 
-    stop = 0;
+    stop      = 0;
+    hold_seen = 0;
     fork
       begin
-        start_traffic(10);
+        // paced, so that forward waves run throughout
+        repeat (12) begin
+          send_sample();
+          wait_cycles(SAMPLE_CYCLES);
+        end
         wait_results(STALL_CYCLES);
         stop = 1;
       end
       begin
-        // credits withheld in mid-wave on both output links
+        // credits withheld in mid-wave on both output links, each until its
+        // receiver is full and then for a while longer
         while (!stop) begin
           wait_cycles(50 + int'(next_random(random_state) % 250));
           u_east_sink.withhold = 1;
-          wait_cycles(100 + int'(next_random(random_state) % 500));
+          for (int n = 0; n < 1500 && u_east_sink.stored < LINK_DEPTH; n++) @(posedge clk);
+          wait_cycles(100 + int'(next_random(random_state) % 200));
+          apb_read(REG_STATUS, status, error);
+          if (status[8] && status[7] && status[15:10] == 0) hold_seen = 1;
+          $display("DEBUG status %h stored %0d cycle %0d fwd_done %0d bwd_done %0d sent %0d", status, u_east_sink.stored, cycle, forward_done, backward_done, samples_sent);
+          wait_cycles(int'(next_random(random_state) % 200));
           u_east_sink.withhold = 0;
           u_west_sink.withhold = 1;
-          wait_cycles(100 + int'(next_random(random_state) % 500));
+          for (int n = 0; n < 1500 && u_west_sink.stored < LINK_DEPTH; n++) @(posedge clk);
+          wait_cycles(100 + int'(next_random(random_state) % 400));
           u_west_sink.withhold = 0;
         end
       end
@@ -886,12 +921,16 @@ module dfc_core_tb;
     apb_read(REG_HOLD_CYCLES, hold_cycles, error);
     if (error || hold_cycles == 0) fail($sformatf("HOLD_CYCLES reads %0d: the credit hold was never exercised", hold_cycles));
     else $display("credit hold asserted for %0d cycles", hold_cycles);
+    if (!hold_seen) fail("STATUS never showed the hold with a wave open and no fwd_out credit");
   endtask
 
   task automatic run_update();
     bit stop;
     set_control(1, 1, 1);
     u_update_engine.ready_percent = 60;
+    u_update_engine.idle_percent  = 30;
+    u_west_source.idle_percent    = 20;
+    u_east_source.idle_percent    = 20;
     stop = 0;
     fork
       begin
@@ -1160,8 +1199,6 @@ module dfc_core_tb;
     random_state = 32'h9E37_79B9 ^ seed;
     u_west_source.seed(random_state ^ 32'h1);
     u_east_source.seed(random_state ^ 32'h2);
-    u_west_sink.seed(random_state ^ 32'h3);
-    u_east_sink.seed(random_state ^ 32'h4);
     u_update_engine.seed(random_state ^ 32'h5);
     $display("run %s seed %0d clk %0.3f ns pclk %0.3f ns", test, seed, clk_period_ns, pclk_period_ns);
 
@@ -1205,6 +1242,15 @@ module dfc_core_tb;
         "apb":          run_apb();
         default:        fail($sformatf("unknown run %s", test));
       endcase
+    end
+
+    // a quiet core and its counters at the end
+    if (test != "apb") begin
+      wait_cycles(100);
+      expect_register(REG_STATUS, idle_status(), 32'hFFFF_FFFF);
+      expect_register(REG_FWD_DONE, 32'(samples_sent - epoch_first), 32'hFFFF_FFFF);
+      expect_register(REG_BWD_DONE, 32'(samples_sent - epoch_first), 32'hFFFF_FFFF);
+      expect_register(REG_UPD_WORDS, 32'(words_since_reset()), 32'hFFFF_FFFF);
     end
 
     // no error flag raised along the way

@@ -20,23 +20,12 @@ module dfc_tb_link_sink
   int          owed;
   int          balance;
   int          since_release;
-  int          granted;
-  logic [31:0] random_state;
 
   // Drain control, set by the test
   bit          withhold;
-  int          drain_percent;
   string       name;
 
-  initial begin
-    withhold      = 0;
-    drain_percent = 100;
-    random_state  = 32'h8765_4321;
-  end
-
-  function automatic void seed(input logic [31:0] value);
-    random_state = value | 32'h1;
-  endfunction
+  initial withhold = 0;
 
   // Credits the sender should hold once every pulse has reached it
   function automatic int sender_credits();
@@ -50,7 +39,6 @@ module dfc_tb_link_sink
       stored        = 0;
       owed          = LINK_DEPTH;
       balance       = 0;
-      granted       = 0;
       since_release = 0;
       link_credit   <= 1'b0;
     end else begin
@@ -65,7 +53,7 @@ module dfc_tb_link_sink
       end
 
       // drain
-      if (!withhold && stored > 0 && int'(next_random(random_state) % 100) < drain_percent) begin
+      if (!withhold && stored > 0) begin
         stored = stored - 1;
         owed   = owed + 1;
       end
@@ -76,7 +64,6 @@ module dfc_tb_link_sink
       if (pulse) begin
         owed    = owed - 1;
         balance = balance + 1;
-        granted = granted + 1;
       end
       link_credit <= pulse;
     end

@@ -13,7 +13,6 @@ module dfc_tb_update_engine
   output logic [127:0] upd_in_data,
   output logic [11:0]  upd_in_addr,
   input  logic         upd_in_ready,
-  input  logic         upd_out_valid,
   output logic         upd_out_ready
 );
 

@@ -78,10 +78,13 @@ set_output_delay {*}$core_outside -min 0   $update_outputs
 # clk: scan (north)
 # ----------------------------------------------------------------------------
 
-set core_scan_inputs  [get_ports {scan_in[*]}]
-set core_scan_outputs [get_ports {scan_out[*]}]
-set core_scan_inputs  [remove_from_collection $core_scan_inputs  [get_ports {scan_in[40]}]]
-set core_scan_outputs [remove_from_collection $core_scan_outputs [get_ports {scan_out[40]}]]
+# bits 39 to 0, bit 40 is the pclk chain
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 40} {incr bit} {
+  lappend core_scan_inputs  [get_ports "scan_in\[$bit\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
+}
 set_input_delay  {*}$core_outside -max 355 $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
 set_output_delay {*}$core_outside -max 355 $core_scan_outputs

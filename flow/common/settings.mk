@@ -58,6 +58,12 @@ export SCAN_MAX_LENGTH = 2000
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_gates.tcl
+
 # Port budgets follow the clock tree, so repair waits for the SDC to be read
 # again after the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -71,4 +71,4 @@ export SCAN_NEVER_LAST = *u_to_pclk.stage* *u_to_clk.stage*
 
 export PRE_IO_PLACEMENT_TCL  = $(CORE_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(CORE_DIR)/scan.tcl
-export PLACE_DENSITY         = 0.60
+export PLACE_DENSITY         = 0.45

@@ -148,6 +148,9 @@ foreach inst $stash_macros {
     -orientation [expr {$slot < 2 ? "R0" : "MY"}]
 }
 
+# Keep-out of the row cut, recorded as each macro's halo
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 foreach inst [concat $weight_macros $stash_macros $tiles] {
   $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo $halo $halo $halo
 }

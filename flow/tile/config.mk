@@ -16,6 +16,7 @@ export DESIGN_NICKNAME = dfc_tile
 export VERILOG_FILES = $(REPO_DIR)/rtl/dfc_clock_gate.sv \
                        $(sort $(wildcard $(REPO_DIR)/rtl/dfc_bf16*.sv)) \
                        $(sort $(wildcard $(REPO_DIR)/rtl/dfc_fp32*.sv)) \
+                       $(REPO_DIR)/rtl/dfc_prefix_add.sv \
                        $(REPO_DIR)/rtl/dfc_lane.sv \
                        $(REPO_DIR)/rtl/dfc_tile.sv
 

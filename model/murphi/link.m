@@ -13,8 +13,8 @@ const
   -- Receivers grant credits before the sending partner leaves reset.
   BUGGY_RESET : false;
 
-  DEPTH   : 2;
-  VECTOR  : 2;
+  DEPTH       : 2;
+  VECTOR      : 2;
   QUEUE       : 2;
   SLOTS       : 2;
   BANKS       : 2;

@@ -1,0 +1,281 @@
+=========================
+Polegate-DFC Verification
+=========================
+
+1 Testbench
+===========
+
+The core is verified by one self-checking testbench, ``dfc_core_tb``, written
+from the specification and not from the RTL. It drives ``dfc_core`` only
+through its ports, with models of the four link partners, the update engine and
+an APB master around it, and compares every result flit and every pushed beat
+bit for bit with its own copy of the numerics. It has ten runs, selected with
+``+test=NAME``. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``
+followed by the number of failures, and each failure is printed where it is
+found, with the run, sample, flit and the expected and received values.
+
+The same bench tests the tiles where they stand, since all sixteen tile copies
+carry every wave.
+
+1.1 Files
+---------
+
+The bench consists of the modules below, one per file in ``tb/``.
+
+==========================  ========  ============================================================
+Module                      Copies    Role
+==========================  ========  ============================================================
+``dfc_core_tb``             1         clocks, resets, runs, scoreboard and weight snapshots
+``dfc_tb_pkg``              package   numerics, memory layouts, stimulus values, failure report
+``dfc_tb_link_source``      2         ``fwd_in`` sender (west) and ``grad_in`` sender (east)
+``dfc_tb_link_sink``        2         ``grad_out`` receiver (west) and ``fwd_out`` receiver (east)
+``dfc_tb_update_engine``    1         weight write beats on ``upd_in``, ``upd_out_ready``
+``dfc_tb_apb_master``       1         APB3 accesses on ``pclk``
+==========================  ========  ============================================================
+
+The reference model ``model/dfc_model.py`` and the case generator
+``model/gen_cases.py`` write ``tests/cases/numerics.hex``, which the
+``numerics`` run reads.
+
+1.2 Clocks
+----------
+
+``clk`` takes its period from ``+period_ns`` (0.889 ns by default), with the high
+phase rounded down to a whole picosecond. ``pclk`` runs at 5 ns and starts
+1.37 ns after time zero, so its edges drift against ``clk`` through every run.
+Both periods are applied in every run.
+
+The neighbour models drive their ports from flops on the ``clk`` edge, as a
+neighbouring core would. The APB master changes its signals 0.2 ns after a
+``pclk`` edge and looks at ``pready`` at the same offset. This keeps the bench
+out of the same-edge ordering of a simulator that runs suspended tasks and
+flops in different regions.
+
+1.3 Link partners
+-----------------
+
+A sender starts from zero credits after its reset, counts one credit for each
+pulse, sends only with a credit and fails the run if it ever holds more than 48.
+A receiver has 48 entries. It returns its first credit at the 20th ``clk`` edge
+that samples its reset released, one pulse a cycle, as a copy of the core does
+(Polegate-DFC Specification, section 7.2), and then one for each entry it
+drains. It fails the run when a flit arrives without a credit outstanding. A run
+can make a receiver withhold credits by not draining.
+
+The east side returns each sample's 64 gradients 24 cycles after the last flit
+of its forward result, in forward order. The gradients are random BF16 values
+of moderate exponent, and the activations are random with about a fifth zeros
+of either sign or subnormals, so the backward mask is exercised.
+
+1.4 Region reset
+----------------
+
+A ``clk`` reset is the reset of a wafer region. The bench asserts ``rst_n`` and
+the resets of all four partners together, and releases the partners at the
+offsets below. The offsets stay within the specification's 16 cycles, and the
+west receiver's first credit reaches the core in its first cycles out of reset.
+
+=================================  ==============================
+Partner                            Release against ``rst_n``
+=================================  ==============================
+``grad_out`` receiver (west)       16 cycles earlier
+``grad_in`` sender (east)          10 cycles earlier
+``fwd_in`` sender (west)           15 cycles later
+``fwd_out`` receiver (east)        16 cycles later
+=================================  ==============================
+
+Every sample in flight is dropped on both sides, and the next sample takes slot
+0. From the fifth ``clk`` edge after ``rst_n`` falls until it rises, the bench
+requires ``fwd_in_credit``, ``grad_in_credit``, ``upd_in_ready``,
+``upd_out_valid``, ``fwd_out_valid`` and ``grad_out_valid`` to be 0. The update
+engine resends its last completed word and any partial word after each reset.
+
+2 Reference model
+=================
+
+``model/dfc_model.py`` computes the numerics of Polegate-DFC Specification,
+section 2, step by step: exact BF16 products in FP32 with overflow to infinity
+and underflow to zero, FP32 additions rounded to nearest even with results below
+2^-126 flushed, canonical NaN, four interleaved partial sums each started from
++0 and reduced as ((s0+s1)+(s2+s3)), BF16 rounding to nearest even, the forward
+ReLU and the backward stash mask. It adds exactly, with Python integers scaled by
+2^-149, and rounds once. ``forward`` and ``backward`` give the 64 results and the
+256 input gradients of a sample for a given W, and ``forward_word`` and
+``transposed_word`` give the macro words of section 5.2.
+
+The bench's package implements the same rules in SystemVerilog, but aligns the
+smaller addend by at most 40 places instead of adding exactly. The two are
+compared through the ``numerics`` run, which checks every result against both.
+
+``make model-test`` checks the model against 43 values worked out by hand,
+among them ties in both roundings, the product exponent that only reaches range
+after normalization, overflow of the largest finite value by half an ulp, flushes
+of either sign, and a sum whose result depends on the interleaving. It also
+runs one sample through an identity slice, whose 320 results are known.
+
+``model/gen_cases.py`` builds one W and eight samples around these corners and
+writes their inputs and the model's results. It counts each corner as the model
+meets it, and it writes no file unless every class in the table below occurs.
+
+=======================  ==============================================================
+Class                    Example in the vectors
+=======================  ==============================================================
+signed zeros             products of -0, partial sums of -0 products only, a -0 result
+subnormal inputs         subnormal activations, weights and gradients, masked outputs
+infinities and NaN       inf * 0, inf - inf in one partial sum, NaN with payload and sign
+overflow                 products above 2^128, 2^127 + 2^127, overflow in the reduction,
+                         BF16 rounding to infinity
+underflow                products below 2^-126, sums of normals below 2^-126
+cancellation             exactly opposite partial sums
+ties                     FP32 and BF16 ties rounded both ways
+ReLU                     negative results, -0, NaN passing
+=======================  ==============================================================
+
+3 Scoreboard rules
+==================
+
+3.1 Results
+-----------
+
+Each ``fwd_out`` vector must carry 32 flits and each ``grad_out`` vector 128, in
+the order in which the samples went forward, with the expected slot in bits 3:0
+of the tag, the first flag on flit 0 only and the last flag on the last flit
+only. Every value must equal the model bit for bit. A flit with no sample
+outstanding fails the run.
+
+3.2 Weight snapshots
+--------------------
+
+Every word completed on ``upd_in`` is logged with its copy and cycle. A wave
+must match the weights of its copy after some prefix of that copy's log. The
+prefix must be at least the words completed by the edge that sent the sample's
+last input flit, and at most the words completed before its first result flit.
+Between waves of one copy the prefix never goes back. The bench takes the
+shortest prefix that matches. When none does, it prints the prefixes nearby that
+would match, the cycles of the words around the range and the first outputs that
+differ.
+
+3.3 Push
+--------
+
+With pushing enabled, every beat taken on ``upd_out`` is checked in order: for
+each sample, gradient beats 0 to 7 carrying dy[8b .. 8b+7], then activation beats
+0 to 31 carrying x[8b .. 8b+7], with the tag {kind, slot, beat}. No sample may be
+pushed before its gradients were sent. With pushing disabled, ``upd_out_valid``
+must stay 0.
+
+3.4 End of a run
+----------------
+
+At the end of every run each sample sent since the last reset must have its
+forward and backward results (and its push, when enabled). Except in the ``apb``
+run, which checks them on its own, the registers must then read as follows:
+``STATUS`` idle with the credits that the receivers have granted and not yet
+received flits for, ``FWD_DONE`` and ``BWD_DONE`` equal to the samples since the
+last reset, ``UPD_WORDS`` equal to the words completed since the last reset, and
+``ERROR`` 0. A run that makes no progress for 20,000 cycles
+fails, and a watchdog ends every run after 100 us.
+
+4 Runs
+======
+
+The runs are listed below with the review findings they cover
+(Polegate-DFC Design Review). A run passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 47 10 30
+
+   * - Run
+     - Stimulus and checks
+     - Finding
+     - Pass criterion
+   * - ``workload``
+     - 24 samples offered at full rate, gradients returned at once. Prints
+       ``FIGURE sample_cycles``, the mean spacing of the backward results of
+       samples 4 to 19, and the window of that part for power.
+     - R3
+     - all results exact, at most 600 cycles a sample
+   * - ``idle``
+     - Weights loaded, 3,000 cycles with clocks running and no flits. Prints
+       the window for power.
+     - R2
+     - no flit or push, ``STATUS`` idle with 48 credits each way, counters 0
+   * - ``half_rate``
+     - 8 samples, one every 1,104 cycles. Prints the window for power.
+     - R2
+     - every result delivered and exact
+   * - ``single``
+     - One sample forward and back.
+     - R2
+     - both results exact, ``FWD_DONE`` and ``BWD_DONE`` read 1
+   * - ``backpressure``
+     - 12 samples, one every 552 cycles, so that forward and backward waves
+       alternate through the run. The two receivers withhold credits in turn,
+       each until its 48 entries are full and then for 100 to 500 cycles more,
+       so credits run out in mid-wave on ``fwd_out`` and ``grad_out``.
+       ``STATUS`` is read while ``fwd_out`` is withheld. The three-cycle hold
+       itself is checked by the assertion in the RTL.
+     - R1, R3
+     - all results exact, ``HOLD_CYCLES`` above 0, one ``STATUS`` read showing
+       the hold with a wave open and no ``fwd_out`` credit
+   * - ``update``
+     - 10 samples at full rate while random weight words of both copies arrive
+       every 10 to 70 cycles, pushing enabled and ``upd_out_ready`` high 60% of
+       the time. The senders leave a fifth and the update engine nearly a third of
+       their cycles idle, so vectors and words arrive with gaps.
+     - R5, R6
+     - every wave matches a weight prefix as in section 3.2, every pushed beat
+       exact
+   * - ``numerics``
+     - The eight samples of ``tests/cases/numerics.hex`` on its W, the last four
+       with ReLU disabled.
+     - none
+     - every result equal to the bench's numerics and to the file
+   * - ``reset_clk``
+     - A region reset while a completed word waits behind an open wave, with
+       junk flits from both senders and a beat held on ``upd_in`` during the
+       reset and an APB read in it. An APB read in the first ``pclk`` cycle after
+       release, 4 samples, then a second region reset between the two beats of a
+       word, and 3 more samples.
+     - R4, S2
+     - ports quiet in reset, APB read in reset ends with ``pslverr`` and 0, the
+       read after release completes (either answer), all later results exact,
+       ``STATUS`` shows 48 credits each way at the end, ``ERROR`` 0
+   * - ``reset_pclk``
+     - ``presetn`` asserted in the middle of an APB access while 6 samples run,
+       then an APB read whose setup phase is the first ``pclk`` cycle after
+       release.
+     - none
+     - the cut access does not complete, the next one returns the ID without
+       error, all results exact
+   * - ``apb``
+     - Reset values, ``CTRL`` write and read back with reserved bits, writes to
+       read-only registers, unmapped and unaligned addresses, a forward and a
+       gradient vector under the wrong slot, a lone second half and a replaced
+       first half on ``upd_in``, a gradient overrun with both banks held and a
+       forward overrun with all 16 slots held, each ``ERROR`` bit cleared by
+       itself, then a region reset and one clean sample.
+     - none
+     - every register value as in Polegate-DFC Interface, section 4, and the
+       Polegate-DFC Registers document
+
+5 Commands
+==========
+
+The targets below are in ``mk/bench.mk``. The bench is built in
+``build/bench`` with Verilator (``--binary --timing``).
+
+==================  ===========================================================
+Command             Action
+==================  ===========================================================
+``make bench``      builds the bench with the RTL and runs every run
+``make cases``      writes ``tests/cases/numerics.hex`` again from the model
+``make model-test`` checks the model against the hand-worked values
+==================  ===========================================================
+
+For a local build the kit cells are taken from ``tb/kit``, which holds plain
+behavioural models of the clock gate and the two memories. The kit's own
+fakeram model ORs a write into the old word, and its clock gate is written with
+a primitive latch that Verilator does not read. The sign-off bench takes its
+models of kit cells from the kit instead.
