@@ -174,7 +174,8 @@ run, which checks them on its own, the registers must then read as follows:
 received flits for, ``FWD_DONE`` and ``BWD_DONE`` equal to the samples since the
 last reset, ``UPD_WORDS`` equal to the words completed since the last reset, and
 ``ERROR`` 0. A run that makes no progress for 20,000 cycles
-fails, and a watchdog ends every run after 100 us.
+fails, a watchdog ends every run after 100 us, and a run stops at its 20th
+failure.
 
 4 Runs
 ======
@@ -234,10 +235,12 @@ The runs are listed below with the review findings they cover
      - every result equal to the bench's numerics and to the file
    * - ``reset_clk``
      - A region reset while a completed word waits behind an open wave, with
-       junk flits from both senders and a beat held on ``upd_in`` during the
-       reset and an APB read in it. An APB read in the first ``pclk`` cycle after
-       release, 4 samples, then a second region reset between the two beats of a
-       word, and 3 more samples.
+       a beat held on ``upd_in`` and an APB read during the reset, and junk
+       flits from the senders until two cycles after ``rst_n`` rises (``rst`` is
+       still asserted inside the core then). An APB read from the first
+       ``pclk`` cycle after release, and the west receiver's first credit in the
+       first cycle after ``rst`` ends. 4 samples, then a second region reset
+       between the two beats of a word, and 3 more samples.
      - R4, S2
      - ports quiet in reset, APB read in reset ends with ``pslverr`` and 0, the
        read after release completes (either answer), all later results exact,
@@ -264,18 +267,42 @@ The runs are listed below with the review findings they cover
 ==========
 
 The targets below are in ``mk/bench.mk``. The bench is built in
-``build/bench`` with Verilator (``--binary --timing``).
+``build/bench`` with Verilator (``--binary --timing``), with unknown values
+replaced by random ones (``--x-assign unique --x-initial unique``).
 
-==================  ===========================================================
-Command             Action
-==================  ===========================================================
-``make bench``      builds the bench with the RTL and runs every run
-``make cases``      writes ``tests/cases/numerics.hex`` again from the model
-``make model-test`` checks the model against the hand-worked values
-==================  ===========================================================
+====================  ===========================================================
+Command               Action
+====================  ===========================================================
+``make bench``        builds the bench with the RTL and runs every run
+``make cases``        writes ``tests/cases/numerics.hex`` again from the model
+``make model-test``   checks the model against the hand-worked values
+====================  ===========================================================
 
 For a local build the kit cells are taken from ``tb/kit``, which holds plain
 behavioural models of the clock gate and the two memories. The kit's own
 fakeram model ORs a write into the old word, and its clock gate is written with
 a primitive latch that Verilator does not read. The sign-off bench takes its
 models of kit cells from the kit instead.
+
+6 Run time
+==========
+
+The ten runs take about 18.5 s together in Verilator 5.046 on one thread, against
+the specification's 40 s, after a build of about 2.5 minutes. The times of one
+such run are given below.
+
+================  ==========  ==========
+Run               ``clk``     Wall time
+                  cycles
+================  ==========  ==========
+``workload``      21,948      3.5 s
+``idle``          11,622      1.3 s
+``half_rate``     17,342      2.4 s
+``single``        9,473       1.2 s
+``backpressure``  18,697      2.5 s
+``update``        14,704      1.7 s
+``numerics``      13,343      1.4 s
+``reset_clk``     14,709      1.6 s
+``reset_pclk``    12,083      1.2 s
+``apb``           17,218      1.8 s
+================  ==========  ==========

@@ -26,7 +26,7 @@ CASE_FILES  := tests/cases/numerics.hex
 # ----------------------------------------------------------------------------
 
 $(BENCH_DIR)/obj/V$(BENCH_TOP): $(TB_FILES) $(RTL_FILES) $(KIT_FILES)
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
 	  $(TB_FILES) $(RTL_FILES) $(KIT_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
@@ -38,10 +38,10 @@ bench: bench-build $(CASE_FILES)
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1 || true; \
 	  end=$$(date +%s.%N); \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
-	  printf '%-14s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1 || true); \
+	  printf '%-14s %6.2f s  %s\n' $$run $$(awk "BEGIN { print $$end - $$start }") "$$last"; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status

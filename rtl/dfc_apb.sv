@@ -90,9 +90,24 @@ module dfc_apb (
     .q   ({acknowledge_sync, core_reset_sync})
   );
 
+  // An access phase counts as new unless it belongs to the access just
+  // answered. So an access whose setup phase fell inside prst is still
+  // carried out once prst falls, with wait states until then.
+  logic answered;
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      answered <= 1'b0;
+    end else if (answer) begin
+      answered <= 1'b1;
+    end else if (~bus_enable) begin
+      answered <= 1'b0;
+    end
+  end
+
   // A new request waits for the acknowledge of the previous one to fall, which
   // also keeps the request register stable while the core side may read it.
-  assign setup_seen    = bus_select & ~bus_enable;
+  assign setup_seen    = bus_select & (~bus_enable | ~answered);
   assign waiting       = ((bus_state == BUS_IDLE) & setup_seen) | (bus_state == BUS_PENDING);
   assign reset_answer  = waiting & core_reset_sync;
   assign request_start = waiting & ~core_reset_sync & ~acknowledge_sync;

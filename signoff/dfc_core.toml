@@ -24,6 +24,30 @@ name = "shift"
 sdc  = ["constraints/dfc_core/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Scan ports in the functional mode take the fabric links' budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Every port in the shift mode: half of the 10 ns shift period outside.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads as the specification states them.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -306,7 +306,7 @@ module dfc_core_tb;
   // ==========================================================================
 
   // Every completed word seen on the update port is logged per copy. A wave
-  // must match the copy after some prefix of its log; the prefix is folded
+  // must match the copy after some prefix of its log, and the prefix is folded
   // into the base slice once a wave has chosen it.
   word_t  forward_log [$];
   word_t  transposed_log [$];
@@ -753,7 +753,7 @@ module dfc_core_tb;
     u_east_source.clear();
   endfunction
 
-  // Region reset: the core and its four partners go down together; the
+  // Region reset: the core and its four partners go down together, and the
   // partners come back at their own offsets around the core's release.
   task automatic region_reset(input int low_cycles);
     @(posedge clk);
@@ -777,8 +777,6 @@ module dfc_core_tb;
     #(0.1);
     rst_n    = 1'b1;
     in_reset = 0;
-    u_west_source.junk_in_reset = 0;
-    u_east_source.junk_in_reset = 0;
     fork
       begin
         wait_cycles(WEST_SOURCE_DELAY);
@@ -848,8 +846,6 @@ module dfc_core_tb;
   endtask
 
   task automatic run_idle();
-    longint start;
-    start = cycle;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     wait_cycles(3000);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
@@ -899,6 +895,14 @@ module dfc_core_tb;
         stop = 1;
       end
       begin
+        // fwd_out withheld from the start until a forward wave is seen held
+        u_east_sink.withhold = 1;
+        for (int n = 0; n < 60 && !hold_seen; n++) begin
+          apb_read(REG_STATUS, status, error);
+          if (status[8] && status[7] && status[15:10] == 0) hold_seen = 1;
+        end
+        u_east_sink.withhold = 0;
+
         // credits withheld in mid-wave on both output links, each until its
         // receiver is full and then for a while longer
         while (!stop) begin
@@ -906,9 +910,6 @@ module dfc_core_tb;
           u_east_sink.withhold = 1;
           for (int n = 0; n < 1500 && u_east_sink.stored < LINK_DEPTH; n++) @(posedge clk);
           wait_cycles(100 + int'(next_random(random_state) % 200));
-          apb_read(REG_STATUS, status, error);
-          if (status[8] && status[7] && status[15:10] == 0) hold_seen = 1;
-          $display("DEBUG status %h stored %0d cycle %0d fwd_done %0d bwd_done %0d sent %0d", status, u_east_sink.stored, cycle, forward_done, backward_done, samples_sent);
           wait_cycles(int'(next_random(random_state) % 200));
           u_east_sink.withhold = 0;
           u_west_sink.withhold = 1;
@@ -986,10 +987,8 @@ module dfc_core_tb;
   endtask
 
   task automatic run_apb();
-    // see section 5 of the interface document for the register map
     logic [31:0] data;
     bit          error;
-    int          sample;
 
     expect_register(REG_CTRL, 32'h5, 32'hFFFF_FFFF);
     expect_register(REG_ERROR, 32'h0, 32'hFFFF_FFFF);
@@ -1080,7 +1079,7 @@ module dfc_core_tb;
     bit          error, completed;
     int          tries;
 
-    // case 1: a completed word waits behind an open wave
+    // a completed word waits behind an open wave
     start_traffic(6);
     while (forward_done < epoch_first + 2) @(posedge clk);
     tries = 0;
@@ -1109,19 +1108,31 @@ module dfc_core_tb;
         if (!error || data !== 32'd0) fail($sformatf("APB read in clk reset: pslverr %0d data %h", error, data));
       end
     join
-    u_update_engine.resend();
 
-    // an access in the first pclk cycle after release
-    @(posedge pclk);
-    u_apb.access(1'b0, REG_ID, 32'd0, 1'b1, data, error, completed);
-    if (!completed || (!error && data !== CORE_ID) || (error && data !== 32'd0))
-      fail($sformatf("APB read right after clk reset: pslverr %0d data %h", error, data));
+    fork
+      // Junk flits go on for the first two cycles after release, while rst
+      // is still asserted inside the core.
+      begin
+        wait_cycles(2);
+        u_west_source.junk_in_reset = 0;
+        u_east_source.junk_in_reset = 0;
+        u_update_engine.resend();
+      end
+
+      // an access from the first pclk cycle after release
+      begin
+        #(0.2);
+        u_apb.access(1'b0, REG_ID, 32'd0, 1'b1, data, error, completed);
+        if (!completed || (!error && data !== CORE_ID) || (error && data !== 32'd0))
+          fail($sformatf("APB read right after clk reset: pslverr %0d data %h", error, data));
+      end
+    join
     expect_register(REG_ID, CORE_ID, 32'hFFFF_FFFF);
 
     start_traffic(4);
     wait_results(STALL_CYCLES);
 
-    // case 2: a reset between the two beats of a word
+    // a reset between the two beats of a word
     start_traffic(4);
     while (forward_done < samples_sent - 3) @(posedge clk);
     u_update_engine.pause_after_half0 = 1;

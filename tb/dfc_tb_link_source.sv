@@ -19,7 +19,6 @@ module dfc_tb_link_source
   logic [37:0] queue [$];
   longint      cycle;
   int          credits;
-  int          flits_sent;
   longint      last_flit_cycle [$];
   logic [31:0] random_state;
 
@@ -60,21 +59,22 @@ module dfc_tb_link_source
 
     cycle <= cycle + 1;
     if (!rst_n) begin
+      // random flits in reset, which the core must ignore
       credits    = 0;
-      flits_sent = 0;
       link_valid <= junk_in_reset && next_random(random_state) % 3 == 0;
       link_data  <= next_random(random_state);
       link_tag   <= 6'(next_random(random_state));
     end else begin
       if (link_credit) credits = credits + 1;
-      if (credits > LINK_DEPTH) fail($sformatf("%s: %0d credits held against a %0d-entry receiver", name, credits, LINK_DEPTH));
+      if (credits > LINK_DEPTH)
+        fail($sformatf("%s: %0d credits held against a %0d-entry receiver", name, credits, LINK_DEPTH));
 
-      send = queue.size() > 0 && (credits > 0 || forced_flits > 0) && (idle_percent == 0 || int'(next_random(random_state) % 100) >= idle_percent);
+      send = queue.size() > 0 && (credits > 0 || forced_flits > 0);
+      if (send && idle_percent > 0) send = int'(next_random(random_state) % 100) >= idle_percent;
       if (send) begin
         head = queue.pop_front();
         if (credits > 0) credits = credits - 1;
         else forced_flits = forced_flits - 1;
-        flits_sent = flits_sent + 1;
         if (head[37]) last_flit_cycle.push_back(cycle);
         link_valid <= 1'b1;
         link_data  <= head[31:0];

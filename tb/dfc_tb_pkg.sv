@@ -30,16 +30,19 @@ package dfc_tb_pkg;
   localparam logic [11:0] REG_ID          = 12'h01C;
   localparam logic [31:0] CORE_ID         = 32'h0DFC_0104;
 
+  // The no_inline_task comments keep the heavy functions out of line.
+  // Without them every call is inlined, and the bench takes minutes to compile.
+
   // --------------------------------------------------------------------------
   // BF16 product, exact in FP32
   // --------------------------------------------------------------------------
 
   function automatic logic [31:0] bf16_product(input logic [15:0] a, input logic [15:0] b);
     /*verilator no_inline_task*/
-    logic       sign;
-    logic       nan_a, nan_b, inf_a, inf_b, zero_a, zero_b;
+    logic        sign;
+    logic        nan_a, nan_b, inf_a, inf_b, zero_a, zero_b;
     logic [15:0] mantissa;
-    int         exponent;
+    int          exponent;
     logic [22:0] fraction;
 
     sign   = a[15] ^ b[15];
@@ -97,10 +100,10 @@ package dfc_tb_pkg;
     if (b[30:23] == 0) return a;
 
     if (a[30:23] >= b[30:23]) begin
-      larger   = a;
+      larger  = a;
       smaller = b;
     end else begin
-      larger   = b;
+      larger  = b;
       smaller = a;
     end
     distance = int'(larger[30:23]) - int'(smaller[30:23]);
@@ -110,7 +113,7 @@ package dfc_tb_pkg;
     sum = $signed({44'd0, 1'b1, larger[22:0]}) <<< distance;
     if (larger[31]) sum = -sum;
     if (smaller[31]) sum = sum - $signed({44'd0, 1'b1, smaller[22:0]});
-    else           sum = sum + $signed({44'd0, 1'b1, smaller[22:0]});
+    else             sum = sum + $signed({44'd0, 1'b1, smaller[22:0]});
     if (sum == 0) return 32'd0;
 
     sign      = sum < 0;
@@ -247,9 +250,14 @@ package dfc_tb_pkg;
 
   int failures = 0;
 
+  // A run stops at its 20th failure, so a broken design ends quickly.
   function automatic void fail(input string message);
     failures++;
-    if (failures <= 20) $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (failures == 20) begin
+      $display("BENCH FAIL: stopped after %0d failures", failures);
+      $finish;
+    end
   endfunction
 
   // --------------------------------------------------------------------------

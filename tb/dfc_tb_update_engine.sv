@@ -80,6 +80,7 @@ module dfc_tb_update_engine
 
   always @(posedge clk) begin
     logic [139:0] head;
+    bit           offer;
 
     // handshake of the beat on the port
     if (upd_in_valid && upd_in_ready && !drop_current) begin
@@ -95,10 +96,12 @@ module dfc_tb_update_engine
       end
     end
 
-    // next beat
+    // next beat, with valid held until the beat is taken
     if (!upd_in_valid || upd_in_ready || drop_current) begin
       drop_current = 0;
-      if (queue.size() > 0 && !paused && (idle_percent == 0 || int'(next_random(random_state) % 100) >= idle_percent)) begin
+      offer        = queue.size() > 0 && !paused;
+      if (offer && idle_percent > 0) offer = int'(next_random(random_state) % 100) >= idle_percent;
+      if (offer) begin
         head = queue.pop_front();
         upd_in_valid <= 1'b1;
         upd_in_addr  <= head[139:128];

@@ -37,6 +37,16 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # ----------------------------------------------------------------------------
+# SRAM models
+# ----------------------------------------------------------------------------
+
+# The SRAM views are typical-only, so they take the spread of the kit's own
+# cells between SS, TT and FF instead of the plain 10%.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set_timing_derate -late  -cell_delay 1.45 $sram_cells
+set_timing_derate -early -cell_delay 0.72 $sram_cells
+
+# ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
@@ -45,7 +55,9 @@ set_timing_derate -late  -net_delay  1.05
 if {![info exists ::env(VIEWS_WITHOUT_DRIVER)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# 10 fF of wire and the input of the neighbour's BUFx4
+set_load -wire_load 10  [all_outputs]
+set_load -pin_load  0.5 [all_outputs]
 
 set core_outside [at_mean_arrival clk]
 set apb_outside  [at_mean_arrival pclk]
@@ -90,8 +102,13 @@ set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
 set_output_delay {*}$core_outside -max 355 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 
-set_input_delay {*}$core_outside -max 355 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0   [get_ports {scan_en test_mode}]
+# Sign-off holds scan_en and test_mode by case analysis. The flow leaves them
+# free for hold repair on the shift paths and gives them no external delay,
+# because they change only while the clocks are stopped.
+set scan_controls        [get_ports {scan_en test_mode}]
+set scan_controls_budget [expr {[info exists ::env(SCAN_CONTROLS_FREE)] ? 0 : 355}]
+set_input_delay {*}$core_outside -max $scan_controls_budget $scan_controls
+set_input_delay {*}$core_outside -min 0                     $scan_controls
 
 # ----------------------------------------------------------------------------
 # pclk: APB (south) and its scan chain

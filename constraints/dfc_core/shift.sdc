@@ -33,11 +33,23 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # ----------------------------------------------------------------------------
+# SRAM models
+# ----------------------------------------------------------------------------
+
+# The SRAM views are typical-only, so they take the spread of the kit's own
+# cells between SS, TT and FF instead of the plain 10%.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set_timing_derate -late  -cell_delay 1.45 $sram_cells
+set_timing_derate -early -cell_delay 0.72 $sram_cells
+
+# ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# 10 fF of wire and the input of the neighbour's BUFx4
+set_load -wire_load 10  [all_outputs]
+set_load -pin_load  0.5 [all_outputs]
 
 set core_outside [at_mean_arrival clk]
 set apb_outside  [at_mean_arrival pclk]

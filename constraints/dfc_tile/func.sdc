@@ -44,20 +44,25 @@ set_timing_derate -late  -net_delay  1.05
 if {![info exists ::env(VIEWS_WITHOUT_DRIVER)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# 10 fF of wire and the input of the neighbour's BUFx4
+set_load -wire_load 10  [all_outputs]
+set_load -pin_load  0.5 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
 # ----------------------------------------------------------------------------
-# Spine inputs (group register, stage 2, and hold register)
+# Spine inputs (group register, stage 2, and hold copy)
 # ----------------------------------------------------------------------------
 
-set spine_inputs [get_ports {rst op_valid op_first op_last operand[*] weight[*]}]
+set spine_inputs [get_ports {rst op_first op_last operand[*] weight[*]}]
 set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min 0   $spine_inputs
 
-set_input_delay {*}$outside -max 450 [get_ports hold]
-set_input_delay {*}$outside -min 0   [get_ports hold]
+# op_valid and hold enable clock gates, which take their clock ahead of the
+# registers, so the top keeps the smaller share.
+set gate_inputs [get_ports {op_valid hold}]
+set_input_delay {*}$outside -max 450 $gate_inputs
+set_input_delay {*}$outside -min 0   $gate_inputs
 
 # ----------------------------------------------------------------------------
 # Result chain (tile above and tile below)
@@ -81,5 +86,10 @@ set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 650 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
 
-set_input_delay {*}$outside -max 600 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0   [get_ports {scan_en test_mode}]
+# Sign-off holds scan_en and test_mode by case analysis. The flow leaves them
+# free for hold repair on the shift paths and gives them no external delay,
+# because they change only while the clocks are stopped.
+set scan_controls        [get_ports {scan_en test_mode}]
+set scan_controls_budget [expr {[info exists ::env(SCAN_CONTROLS_FREE)] ? 0 : 600}]
+set_input_delay {*}$outside -max $scan_controls_budget $scan_controls
+set_input_delay {*}$outside -min 0                     $scan_controls

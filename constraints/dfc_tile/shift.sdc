@@ -36,7 +36,9 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# 10 fF of wire and the input of the neighbour's BUFx4
+set_load -wire_load 10  [all_outputs]
+set_load -pin_load  0.5 [all_outputs]
 
 set outside [at_mean_arrival clk]
 

@@ -7,6 +7,9 @@
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 
+# Scan flops are kept out of synthesis only, so repair may size them now.
+unset_dont_use [get_lib_cells */SDFH*]
+
 estimate_parasitics -placement
 repair_timing_helper
 

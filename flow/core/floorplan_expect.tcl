@@ -28,16 +28,16 @@ set expect(supply_layer) M9
 # Macros
 # ----------------------------------------------------------------------------
 
-# West spine column and west tiles face west and east respectively in R0,
-# their east twins are mirrored. Names carry escaped brackets.
+# West spine macros (pairs 0 and 1) and west tiles are in R0, their east
+# twins mirrored. Names carry escaped brackets.
 set expect(macros)        28
 set expect(macro_halo_um) 2.0
 set expect(macro_orientations) {
-  {*pair?\[[01]?\]*}  R0
-  {*pair?\[[23]?\]*}  MY
-  {*u_tile_[0-7]}     R0
-  {*u_tile_*}         MY
-  fakeram_256x64      {R0 MY}
+  {*u_tile_[0-7]}  R0
+  {*u_tile_*}      MY
+  fakeram_256x64   {R0 MY}
+  {*\[[01]?\]*}    R0
+  {*\[[23]?\]*}    MY
 }
 
 # ----------------------------------------------------------------------------

@@ -22,7 +22,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set center_x [expr {($core_x0 + $core_x1) / 2.0}]
 
 # Instance indices come from the hierarchical names, for example
-# u_weight_path.pair[2].u_transposed.u_macro or u_tile_13.
+# u_weight_path.u_transposed[2].u_macro or u_tile_13.
 proc macro_index {name pattern} {
   if {![regexp $pattern $name -> index]} {
     utl::error FLW 911 "cannot read an index from instance $name"
@@ -78,7 +78,7 @@ if {$spine_bottom < $core_y0} {
 
 foreach inst $weight_macros {
   set name [$inst getName]
-  set pair [macro_index $name {pair\\?\[(\d+)\\?\]}]
+  set pair [macro_index $name {\[(\d+)\\?\]}]
   set slot [expr {2 * ($pair % 2) + [string match *transposed* $name]}]
   set y [expr {$spine_top - ($slot + 1) * $sram_height}]
   if {$pair < 2} {
