@@ -223,8 +223,10 @@ The runs are listed below with the review findings they cover
    * - ``update``
      - 10 samples at full rate while random weight words of both copies arrive
        every 10 to 70 cycles, pushing enabled and ``upd_out_ready`` high 60% of
-       the time. The senders leave a fifth and the update engine nearly a third of
-       their cycles idle, so vectors and words arrive with gaps.
+       the time, and low for 400 to 800 cycles now and then so that finished
+       samples queue up with both gradient banks busy. The senders leave a fifth
+       and the update engine nearly a third of their cycles idle, so vectors and
+       words arrive with gaps.
      - R5, R6
      - every wave matches a weight prefix as in section 3.2, every pushed beat
        exact
@@ -253,8 +255,8 @@ The runs are listed below with the review findings they cover
      - the cut access does not complete, the next one returns the ID without
        error, all results exact
    * - ``apb``
-     - Reset values, ``CTRL`` write and read back with reserved bits, writes to
-       read-only registers, unmapped and unaligned addresses, a forward and a
+     - Reset values, ``CTRL`` write and read back with reserved bits,
+       back-to-back accesses, writes to read-only registers, unmapped and unaligned addresses, a forward and a
        gradient vector under the wrong slot, a lone second half and a replaced
        first half on ``upd_in``, a gradient overrun with both banks held and a
        forward overrun with all 16 slots held, each ``ERROR`` bit cleared by
@@ -287,7 +289,7 @@ models of kit cells from the kit instead.
 6 Run time
 ==========
 
-The ten runs take about 18.5 s together in Verilator 5.046 on one thread, against
+The ten runs take about 20 s together in Verilator 5.046 on one thread, against
 the specification's 40 s, after a build of about 2.5 minutes. The times of one
 such run are given below.
 
@@ -295,14 +297,14 @@ such run are given below.
 Run               ``clk``     Wall time
                   cycles
 ================  ==========  ==========
-``workload``      21,948      3.5 s
+``workload``      21,948      3.7 s
 ``idle``          11,622      1.3 s
 ``half_rate``     17,342      2.4 s
-``single``        9,473       1.2 s
-``backpressure``  18,697      2.5 s
-``update``        14,704      1.7 s
-``numerics``      13,343      1.4 s
+``single``        9,473       1.0 s
+``backpressure``  18,697      2.4 s
+``update``        15,547      1.9 s
+``numerics``      13,343      1.6 s
 ``reset_clk``     14,709      1.6 s
-``reset_pclk``    12,083      1.2 s
-``apb``           17,218      1.8 s
+``reset_pclk``    12,083      1.6 s
+``apb``           17,398      2.3 s
 ================  ==========  ==========

@@ -170,7 +170,11 @@ module dfc_collector (
     logic [63:0] bits;
 
     always_ff @(posedge clk_mask) begin
-      bits[4*mask_returned +: 4] <= mask_zero;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (mask_returned == 4'(entry)) begin
+          bits[4*entry +: 4] <= mask_zero;
+        end
+      end
     end
 
     assign mask_bits[b] = bits;

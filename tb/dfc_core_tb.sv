@@ -950,6 +950,16 @@ module dfc_core_tb;
           u_update_engine.push_word(copy, macro, index, random_word());
         end
       end
+      begin
+        // pushes stalled now and then, so finished samples queue up and
+        // both gradient banks stay busy
+        while (!stop) begin
+          wait_cycles(300 + int'(next_random(random_state) % 500));
+          u_update_engine.ready_percent = 0;
+          wait_cycles(400 + int'(next_random(random_state) % 400));
+          u_update_engine.ready_percent = 60;
+        end
+      end
     join
     while (u_update_engine.pending() > 0) @(posedge clk);
   endtask
@@ -989,6 +999,7 @@ module dfc_core_tb;
   task automatic run_apb();
     logic [31:0] data;
     bit          error;
+    bit          completed;
 
     expect_register(REG_CTRL, 32'h5, 32'hFFFF_FFFF);
     expect_register(REG_ERROR, 32'h0, 32'hFFFF_FFFF);
@@ -1006,6 +1017,16 @@ module dfc_core_tb;
     expect_register(REG_FWD_DONE, 32'd0, 32'hFFFF_FFFF);
     write_register(REG_STATUS, 32'hFFFF_FFFF);
     expect_register(REG_STATUS, idle_status(), 32'hFFFF_FFFF);
+    // back-to-back accesses, the second one's setup phase in the cycle after
+    // the first one ends
+    u_apb.access(1'b0, REG_ID, 32'd0, 1'b0, data, error, completed);
+    u_apb.access(1'b0, REG_CTRL, 32'd0, 1'b1, data, error, completed);
+    if (!completed || error || data !== 32'h5) fail($sformatf("back-to-back read of CTRL: pslverr %0d data %h", error, data));
+    u_apb.access(1'b1, REG_CTRL, 32'h7, 1'b1, data, error, completed);
+    u_apb.access(1'b0, REG_CTRL, 32'd0, 1'b1, data, error, completed);
+    if (!completed || error || data !== 32'h7) fail($sformatf("back-to-back write and read of CTRL: pslverr %0d data %h", error, data));
+    write_register(REG_CTRL, 32'h5);
+
     foreach (illegal_addresses[n]) begin
       apb_read(illegal_addresses[n], data, error);
       if (!error) fail($sformatf("read of unmapped address %h ended without pslverr", illegal_addresses[n]));
@@ -1203,7 +1224,6 @@ module dfc_core_tb;
   initial begin
     logic [31:0] error_flags;
     bit          error;
-    int          watchdog_us;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

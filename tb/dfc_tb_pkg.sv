@@ -1,6 +1,6 @@
 // ============================================================================
 // dfc_tb_pkg.sv
-// Testbench numerics, layouts and stimulus helpers
+// Testbench numerics, layouts and stimulus values
 // ============================================================================
 
 `timescale 1ns/1ps

@@ -71,7 +71,7 @@ for index in source.layer_indexes():
         canvas.shapes(layer["fabric"]).insert(top.shapes(index))
     elif info.endswith(".PIN") and info[:2] in ("M4", "M5"):
         for shape in top.shapes(index).each():
-            canvas.shapes(layer["pins"]).insert(shape.bbox.enlarged(1500, 1500))
+            canvas.shapes(layer["pins"]).insert(shape.bbox().enlarged(1500, 1500))
 
 view = pya.LayoutView()
 view.show_layout(picture, False)
