@@ -32,14 +32,20 @@ function-tile:
 # Constraints before routing
 # ----------------------------------------------------------------------------
 
-.PHONY: early early-tile early-core
+.PHONY: early early-tile early-core ci-core-synth
 
 early: early-tile early-core
 
 early-tile: tile-place
 	$(SIGNOFF) run signoff/dfc_tile.toml -j $(SIGNOFF_JOBS) --early build/dfc_tile/results/3_place.odb
 
-early-core: core-synth
+# The top's synthesis reads the tile's timing view; before the tile is
+# routed, the view comes from its placed database.
+ci-core-synth: tile-place
+	$(MAKE) tile-views TILE_VIEW_STAGE=3_place
+	$(MAKE) core-synth
+
+early-core: ci-core-synth
 	$(SIGNOFF) run signoff/dfc_core.toml -j $(SIGNOFF_JOBS) --early build/dfc_core/results/1_synth.v
 
 # ----------------------------------------------------------------------------
@@ -48,6 +54,6 @@ early-core: core-synth
 
 .PHONY: ci all
 
-ci: function early check-floorplan-tile
+ci: model-test function tile-place tile-check tile-check-fault early
 
 all: tile-final core-place

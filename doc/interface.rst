@@ -365,8 +365,9 @@ engine keeps valid, data and address stable until the beat is
 taken. A word is sent as its half-0 beat followed by its half-1 beat with the same
 copy, macro and word. Other beats may not come between them. When the half-1 beat
 is taken the word is complete, ``upd_in_ready`` falls, and the word waits while
-its copy is open (Polegate-DFC Specification, section 5.3). It is then written
-whole, ``UPD_WORDS`` counts it, and ``upd_in_ready`` rises in the next cycle. Words are written in the order in
+its copy is open (Polegate-DFC Specification, section 5.3). It is then accepted,
+``UPD_WORDS`` counts it, and in the next cycle it is written whole and
+``upd_in_ready`` rises. Words are written in the order in
 which they complete. A beat sequence that breaks these rules is handled as
 described in section 6.
 

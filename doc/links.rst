@@ -11,9 +11,10 @@ The core has two credit link receivers (``u_fwd_rx`` on ``fwd_in`` and
 update port (``u_update``, ``dfc_update``). All of them run on ``clk`` and are
 reset by ``rst``, which asserts and releases synchronously. Every port input
 enters a register first and every port output comes from a flop. The one
-exception is ``upd_out_ready``, which reaches the load enable of the push output
-register through two gates, because a valid/ready port must change its beat in
-the cycle after the beat is taken.
+exception is ``upd_out_ready``, because a valid/ready port must change its beat
+in the cycle after the beat is taken, and a registered ready would be seen one
+cycle too late. It reaches only the load enables of the two entries of the push
+output buffer (section 4.5), through at most two gates.
 
 Cycle numbers below count ``clk`` cycles. Cycle n is the cycle after edge n, and
 an input sampled at edge n+1 is the value it had in cycle n.
@@ -197,7 +198,9 @@ first edge that samples ``rst`` low               1 after that edge
 ================================================  ==============================
 
 A word therefore takes at least four cycles on ``upd_in`` (half 0, half 1, the
-merge and the write). Words are written in the order in which they complete.
+merge and the accept). The weight path registers the accepted write and writes
+the macro in the cycle after ``word_accept``, the cycle in which
+``upd_in_ready`` rises. Words are written in the order in which they complete.
 
 4.4 Push engine
 ---------------
@@ -228,21 +231,37 @@ reads start as soon as the sample reaches the head of the queue and overlap the
 gradient beats. With the stash free, an activation beat is ready every four
 cycles, so a sample's push takes about 130 cycles from its first beat to its last.
 
-The bank is freed (``bank_free_valid`` pulse) in the cycle in which the 8th
-gradient beat is in the output register, and the slot (``slot_free_valid``
-pulse) in the cycle in which the 32nd activation beat is. The data are then held
-in the output register, so the sequencer may reuse the bank and the slot at once.
+The bank is freed (``bank_free_valid`` pulse) in the cycle after the 8th
+gradient beat is loaded into the push output buffer, and the slot
+(``slot_free_valid`` pulse) in the cycle after the 32nd activation beat is. The
+data are then held in the buffer, so the sequencer may reuse the bank and the
+slot at once.
 A sample queued with push disabled produces no beats, and both pulses come
 together in the cycle after it reaches the head of the queue, which is the
 second cycle after its done pulse when the queue is empty.
 
-4.5 Push output register
-------------------------
+4.5 Push output buffer
+----------------------
 
-``upd_out_valid``, ``upd_out_data`` and ``upd_out_tag`` come from flops. A beat
-is loaded when the register is empty or its beat is taken at the same edge. A
-beat that is not taken stays unchanged with ``upd_out_valid`` 1 until
-``upd_out_ready`` is 1. ``upd_out_valid`` falls after the last beat is taken.
+The push output buffer has two entries, the output register, which drives
+``upd_out_valid``, ``upd_out_data`` and ``upd_out_tag``, and a skid register
+behind it. The engine loads a beat whenever the skid register is empty, so its
+decisions come from flops and never from ``upd_out_ready``. The loads at each
+edge are given below.
+
+======================================  ========================================
+Case at the edge                        Loads
+======================================  ========================================
+output register empty, or its beat      output register takes the skid beat if
+taken                                   there is one, else the engine's beat
+output beat not taken                   output register holds, the engine's
+                                        beat goes to the skid register
+======================================  ========================================
+
+A beat that is not taken stays unchanged with ``upd_out_valid`` 1 until
+``upd_out_ready`` is 1, and no beat is lost or sent twice. With
+``upd_out_ready`` held at 1 one beat leaves every cycle that the engine has one.
+``upd_out_valid`` falls after the last beat is taken.
 
 5 Reset of ``clk`` alone
 ========================

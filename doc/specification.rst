@@ -223,9 +223,10 @@ c+3     the tile input registers and the lanes load nothing          ``dfc_tile`
 
 ``hold_group[m]`` drives the ``hold`` input of the four tiles of macro pair m,
 and with it the enables of their input registers and lane clock gates, and the
-group registers of that pair. Each copy is placed in the corridor of its pair,
-so that its wires reach only four tiles. ``hold_spine`` holds the issue register,
-the macro address and the spine weight registers. The copies share the stage
+group registers of that pair, with the spine weight register. Each copy is placed
+in the corridor of its pair, so that its wires reach only four tiles and one
+pair of registers. ``hold_spine`` holds the issue register and the address
+stage, and it decides the macro reads. The copies share the stage
 c+2 and its three-cycle rule, so all stages freeze on the same edge and the
 weights stay paired with their operands. A hold also stops the drain, so it is
 a pure stall. Verification checks that the tiles load nothing from edge c+3 on
@@ -233,8 +234,9 @@ for as long as the count stays zero, and that release follows the same
 three-cycle path (a credit counted at edge r lets the tiles load again at r+3).
 
 The weight macros read their held address again in the last held cycle, because
-a macro's output is undefined after a cycle with ``ce_in`` low. The cycle in
-which the hold will end is known one cycle ahead from ``credit_empty``.
+a macro's output is undefined after a cycle with ``ce_in`` low. The macro
+enables are registered, so this cycle must be known one cycle before it. It
+is, because ``credit_empty`` takes ``credits == 0`` at the next edge.
 
 5 Memories and layouts
 ======================
@@ -290,7 +292,10 @@ and is then written whole in one cycle. The forward copy is open from the launch
 of a forward wave until its last operation has read the forward macros. The
 transposed copy is open from the launch of a sample's pass 0 until the last
 operation of its pass 3 has read the transposed macros, so no word is written
-between two passes of one sample. A forward wave, and the four passes of a
+between two passes of one sample. The write is decided in a cycle in which its
+copy is closed and registered beside the spine, and the macro is written in the
+next cycle. Each macro's enable, write enable and address then come from flops
+through at most one 2:1 multiplexer. A forward wave, and the four passes of a
 sample together, therefore use exactly the words written before their first
 operation. ``upd_in_ready`` is low while a word waits. The launch rule that keeps
 a word from waiting through a run of waves is given in section 6.
@@ -329,7 +334,8 @@ output link has no credit the hold of section 4.2 freezes the pipeline.
 A waiting update word (section 5.3) holds back exactly two kinds of launch. A
 forward wave is not launched while a word for the forward copy waits, and pass 0
 of a sample is not launched while a word for the transposed copy waits. The
-word is written in the cycle in which the launch is held back, and the launch
+word is accepted in the cycle in which the launch is held back and written in
+the next, and the launch
 follows at most three cycles after the end of the previous wave on that copy,
 within the eight idle slots, so a sample still costs 552 cycles. In a cycle in
 which a pass is ready but held back this way, no forward wave is launched

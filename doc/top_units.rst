@@ -111,9 +111,10 @@ which the credit count of that link becomes zero.
        the issue register, the address stage, the spine and group registers
        keep their values, and the weight macros are not enabled
 
-``hold`` drives the sequencer and the weight path. ``hold_group[m]`` is a copy
-loaded from the same input, placed for the four tiles of pair ``m``, and drives
-their ``hold`` pins. The result chains and the collector do not stop for the
+``hold`` drives the sequencer and the address stage of the weight path.
+``hold_group[m]`` is a copy loaded from the same input, placed for macro pair
+``m``, and drives the ``hold`` pins of the pair's four tiles and the load
+enables of the pair's spine and group registers. The result chains and the collector do not stop for the
 hold.
 
 Release follows the same path. When the credit count becomes non-zero at edge
@@ -132,6 +133,12 @@ macros of the running copy are enabled again with that address. The read data
 is then valid when the spine register loads it at ``r+3``. A hold of one cycle
 re-reads at its only held edge. No re-read happens when the address stage
 holds no operation.
+
+The macro enables are registered and planned one cycle ahead (section 7), so
+the last held cycle must be known one cycle before it. ``credit_empty`` takes
+``credits == 0`` at every edge, so the sequencer passes the next value of the
+running link's ``credit_empty`` to the weight path (``release_next``) together
+with the next value of ``hold`` (``hold_next``).
 
 This was checked in simulation with a macro model whose output turns to a
 fixed wrong pattern after every cycle with the enable low. With credits
@@ -239,8 +246,9 @@ are served in the same cycle.
      - ``stash_grant`` stays 0 and the request stays
 
 Read data of a granted request is available the cycle after the grant and is
-captured into flops in that cycle, by the prefetch buffer, the collector or
-``dfc_update``.
+captured into flops in that cycle, by the prefetch queue, the collector or
+``dfc_update``. The collector registers only the exponent fields and tests them
+for zero in the next cycle.
 
 A read and a write never meet on one word. A forward wave reads a slot only
 after every word of it has been written, and the mask and update reads read
@@ -251,7 +259,8 @@ freed.
 --------------------
 
 A forward wave's launch starts a prefetch of the slot's 64 words into a
-two-entry buffer. The sequencer takes one word every four operations. A read
+two-entry queue. The queue head is a fixed register, so the sequencer's operand
+select is driven from flops. The sequencer takes one word every four operations. A read
 is requested while fewer than two words are buffered or in flight, so the
 buffer refills one word every four cycles and never runs empty while the
 wave issues.
@@ -320,7 +329,9 @@ cycles. A forward vector goes to ``u_fwd_tx`` and a backward pass to
 
 A backward sample thus leaves as one vector of 128 flits in the order of
 ``dx``. ``FWD_DONE`` counts with the last flit of each forward vector and
-``BWD_DONE`` with the last flit of pass 3.
+``BWD_DONE`` with the last flit of pass 3. The send position is also kept one-hot,
+and a flop marks entry 31 one send ahead, so the done pulses and the entry
+clears use no index decode.
 
 6.3 Mask reads
 --------------
@@ -330,7 +341,8 @@ A backward pass's launch starts sixteen mask reads of words
 collector keeps one 64-bit mask per launched wave (two in all). The reads
 finish long before the pass's results arrive, because arrival writes can take
 at most every second cycle of a macro and no forward wave runs during a
-backward pass.
+backward pass. A returned word is registered first and enters the mask one
+cycle later.
 
 7 Weight path and update writes
 ===============================
@@ -339,9 +351,13 @@ The forward macros hold word ``i`` of macro ``m`` as
 ``{W[16m+15][i], ..., W[16m][i]}``. The transposed macros hold word ``64p+j``
 of macro ``m`` as ``{W[j][64p+16m+15], ..., W[j][64p+16m]}``.
 
-A completed update word from ``dfc_update`` is written in the cycle in which
-its copy is not open, and ``word_accept`` is 1 in that cycle. The write takes
-effect at the next edge. The two copies open as listed below.
+A completed update word from ``dfc_update`` is accepted in a cycle in which
+its copy is not open, and ``word_accept`` is 1 in that cycle. The accept loads
+the write enable and the write address of the macro into registers beside the
+spine, and the macro is written in the next cycle, with the write taking effect
+at the edge that ends it. A copy that is closed in the accept cycle cannot be
+read in the next, because every read comes from an operation that already keeps
+the copy open. The two copies open as listed below.
 
 .. list-table:: Open copies
    :header-rows: 1
@@ -445,7 +461,10 @@ top's own chains to ``scan_out``, which the RTL ties to 0.
 ``rst_n`` passes ``dfc_reset_sync`` and two plain flops, so the internal
 ``rst`` asserts and releases on clock edges. ``presetn`` does the same on
 ``pclk`` into ``prst``. ``rst`` also clears the enable and write enable of
-every macro, so no macro is accessed while the core is in reset. The macros
+every macro, so no macro is accessed while the core is in reset. In the weight
+path the enable and write enable come from registers that the first flop of the
+reset pipe clears, one edge ahead of ``rst``, so the macro pins see no reset
+gate. The macros
 keep their contents.
 
 Every data register of these units sits behind a ``dfc_clock_gate`` enabled by

@@ -120,6 +120,7 @@ module dfc_collector (
   logic [1:0]  mask_pass;
   logic [63:0] mask_bits [2];
   logic [3:0]  mask_zero;
+  logic        mask_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,7 +141,7 @@ module dfc_collector (
       if (mask_grant) begin
         mask_requested <= mask_requested + 5'd1;
       end
-      if (mask_data_valid) begin
+      if (mask_pending) begin
         mask_returned <= mask_returned + 4'd1;
         if (mask_returned == 4'd15) begin
           mask_busy <= 1'b0;
@@ -152,8 +153,34 @@ module dfc_collector (
   assign mask_req  = mask_busy & ~mask_requested[4];
   assign mask_word = {mask_pass, mask_requested[3:0]};
 
+  // The stash data arrives late in the cycle, so its exponent fields are
+  // registered before the zero test.
+  logic [31:0] mask_exponent;
+  logic        clk_mask_exponent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_pending <= 1'b0;
+    end else begin
+      mask_pending <= mask_data_valid;
+    end
+  end
+
+  dfc_clock_gate u_gate_mask_exponent (
+    .clk         (clk),
+    .enable      (mask_data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_mask_exponent)
+  );
+
+  always_ff @(posedge clk_mask_exponent) begin
+    for (int k = 0; k < 4; k++) begin
+      mask_exponent[8*k +: 8] <= mask_data[16*k+7 +: 8];
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : mask_lane
-    assign mask_zero[k] = mask_data[16*k+7 +: 8] == 8'd0;
+    assign mask_zero[k] = mask_exponent[8*k +: 8] == 8'd0;
   end
 
   for (genvar b = 0; b < 2; b++) begin : mask_store
@@ -162,7 +189,7 @@ module dfc_collector (
 
     dfc_clock_gate u_gate_mask (
       .clk         (clk),
-      .enable      (mask_data_valid & (mask_bank == b)),
+      .enable      (mask_pending & (mask_bank == b)),
       .test_enable (scan_en),
       .gated_clk   (clk_mask)
     );
@@ -232,6 +259,8 @@ module dfc_collector (
   logic [31:0] result_present;
   logic [31:0] result_write;
   logic [4:0]  send_index;
+  logic [31:0] send_pointer;
+  logic        send_at_last;
   logic        send;
 
   for (genvar c = 0; c < 4; c++) begin : source_column
@@ -261,20 +290,21 @@ module dfc_collector (
     end
   end
 
+  // A one-hot copy of the send index clears the sent entry, and the last
+  // entry is flagged one cycle ahead, so no index decode reaches the done
+  // pulses.
   always_ff @(posedge clk) begin
     if (rst) begin
       result_present <= 32'd0;
       send_index     <= 5'd0;
+      send_pointer   <= 32'd1;
+      send_at_last   <= 1'b0;
     end else begin
-      for (int f = 0; f < 32; f++) begin
-        if (result_write[f]) begin
-          result_present[f] <= 1'b1;
-        end else if (send & (send_index == 5'(f))) begin
-          result_present[f] <= 1'b0;
-        end
-      end
+      result_present <= (result_present & ~({32{send}} & send_pointer)) | result_write;
       if (send) begin
-        send_index <= send_index + 5'd1;
+        send_index   <= send_index + 5'd1;
+        send_pointer <= {send_pointer[30:0], send_pointer[31]};
+        send_at_last <= send_pointer[30];
       end
     end
   end
@@ -292,12 +322,12 @@ module dfc_collector (
   logic        send_first;
   logic        send_last;
 
-  assign send          = result_present[send_index] & (descriptor_count != 2'd0);
+  assign send          = (|(result_present & send_pointer)) & (descriptor_count != 2'd0);
   assign send_backward = descriptor_backward[descriptor_read];
   assign send_slot     = descriptor_slot[descriptor_read];
   assign send_pass     = descriptor_pass[descriptor_read];
   assign send_flit     = result_flit[send_index];
-  assign vector_done   = send & (send_index == 5'd31);
+  assign vector_done   = send & send_at_last;
 
   always_comb begin
     if (send_backward) begin
@@ -310,8 +340,8 @@ module dfc_collector (
   end
 
   assign send_data  = {send_zero[1] ? 16'd0 : send_flit[31:16], send_zero[0] ? 16'd0 : send_flit[15:0]};
-  assign send_first = (send_index == 5'd0) & (~send_backward | (send_pass == 2'd0));
-  assign send_last  = (send_index == 5'd31) & (~send_backward | (send_pass == 2'd3));
+  assign send_first = send_pointer[0] & (~send_backward | (send_pass == 2'd0));
+  assign send_last  = send_at_last & (~send_backward | (send_pass == 2'd3));
 
   logic clk_push;
 
@@ -350,8 +380,28 @@ module dfc_collector (
   // Checks
   // --------------------------------------------------------------------------
 
-  result_overwrite : assert property (@(posedge clk) disable iff (rst) (result_write & result_present) == 32'd0);
-  descriptor_overflow : assert property (@(posedge clk) disable iff (rst) !(wave_start & (descriptor_count == 2'd2)));
-  mask_late : assert property (@(posedge clk) disable iff (rst) !(send & send_backward & mask_busy & (mask_bank == descriptor_read)));
+  // The checks start once rst has been high for four cycles, because every
+  // flop, the reset pipe included, starts with any value.
+  logic [1:0] checks_reset_cycles;
+  logic       checks_armed;
+
+  initial checks_reset_cycles = 2'd0;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (checks_reset_cycles == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        checks_reset_cycles <= checks_reset_cycles + 2'd1;
+      end
+    end else begin
+      checks_reset_cycles <= 2'd0;
+    end
+  end
+
+  result_overwrite : assert property (@(posedge clk) disable iff (rst || !checks_armed) (result_write & result_present) == 32'd0);
+  descriptor_overflow : assert property (@(posedge clk) disable iff (rst || !checks_armed) !(wave_start & (descriptor_count == 2'd2)));
+  mask_late : assert property (@(posedge clk) disable iff (rst || !checks_armed) !(send & send_backward & mask_busy & (mask_bank == descriptor_read)));
 
 endmodule

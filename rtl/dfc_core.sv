@@ -364,7 +364,11 @@ module dfc_core (
   logic [15:0] issue_operand;
   logic        pipe_valid;
   logic [3:0]  hold_group;
-  logic        hold_release;
+  logic        hold_next;
+  logic        release_next;
+  logic        issue_load;
+  logic        issue_backward_next;
+  logic [7:0]  issue_address_next;
   logic        forward_open;
   logic        backward_open;
   logic        wave_start;
@@ -380,64 +384,70 @@ module dfc_core (
   logic        mask_busy;
 
   dfc_sequencer u_sequencer (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .ctrl_run          (ctrl_run),
-    .update_word_valid (word_valid),
-    .update_word_copy  (word_copy),
-    .grad_flit_valid   (grad_flit_valid),
-    .grad_flit_data    (grad_flit_data),
-    .grad_flit_slot    (grad_flit_slot),
-    .grad_flit_index   (grad_flit_index),
-    .grad_flit_ready   (grad_flit_ready),
-    .admit_valid       (admit_valid),
-    .admit_slot        (admit_slot),
-    .stored_valid      (stored_valid),
-    .stored_slot       (stored_slot),
-    .slot_free_valid   (slot_free_valid),
-    .slot_free_slot    (slot_free_slot),
-    .slot_used         (slot_used),
-    .prefetch_start    (prefetch_start),
-    .prefetch_slot     (prefetch_slot),
-    .operand_valid     (operand_valid),
-    .operand_word      (operand_word),
-    .operand_take      (operand_take),
-    .fwd_room          (fwd_room),
-    .grad_room         (grad_room),
-    .fwd_reserve       (fwd_reserve),
-    .grad_reserve      (grad_reserve),
-    .fwd_credit_empty  (fwd_credit_empty),
-    .grad_credit_empty (grad_credit_empty),
-    .issue_valid       (issue_valid),
-    .issue_backward    (issue_backward),
-    .issue_first       (issue_first),
-    .issue_last        (issue_last),
-    .issue_address     (issue_address),
-    .issue_operand     (issue_operand),
-    .pipe_valid        (pipe_valid),
-    .hold              (hold),
-    .hold_group        (hold_group),
-    .hold_release      (hold_release),
-    .forward_open      (forward_open),
-    .backward_open     (backward_open),
-    .wave_start        (wave_start),
-    .wave_backward     (wave_backward),
-    .wave_slot         (wave_slot),
-    .wave_pass         (wave_pass),
-    .mask_busy         (mask_busy),
-    .done_valid        (done_valid),
-    .done_slot         (done_slot),
-    .done_bank         (done_bank),
-    .bank_free_valid   (bank_free_valid),
-    .bank_free_bank    (bank_free_bank),
-    .bank_read_bank    (bank_read_bank),
-    .bank_read_beat    (bank_read_beat),
-    .bank_read_data    (bank_read_data),
-    .slots_in_use      (slots_in_use),
-    .banks_in_use      (banks_in_use),
-    .run_open          (run_open),
-    .run_backward      (run_backward)
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .ctrl_run            (ctrl_run),
+    .update_word_valid   (word_valid),
+    .update_word_copy    (word_copy),
+    .grad_flit_valid     (grad_flit_valid),
+    .grad_flit_data      (grad_flit_data),
+    .grad_flit_slot      (grad_flit_slot),
+    .grad_flit_index     (grad_flit_index),
+    .grad_flit_ready     (grad_flit_ready),
+    .admit_valid         (admit_valid),
+    .admit_slot          (admit_slot),
+    .stored_valid        (stored_valid),
+    .stored_slot         (stored_slot),
+    .slot_free_valid     (slot_free_valid),
+    .slot_free_slot      (slot_free_slot),
+    .slot_used           (slot_used),
+    .prefetch_start      (prefetch_start),
+    .prefetch_slot       (prefetch_slot),
+    .operand_valid       (operand_valid),
+    .operand_word        (operand_word),
+    .operand_take        (operand_take),
+    .fwd_room            (fwd_room),
+    .grad_room           (grad_room),
+    .fwd_reserve         (fwd_reserve),
+    .grad_reserve        (grad_reserve),
+    .fwd_credit_empty    (fwd_credit_empty),
+    .grad_credit_empty   (grad_credit_empty),
+    .fwd_credits         (fwd_credits),
+    .grad_credits        (grad_credits),
+    .issue_valid         (issue_valid),
+    .issue_backward      (issue_backward),
+    .issue_first         (issue_first),
+    .issue_last          (issue_last),
+    .issue_address       (issue_address),
+    .issue_operand       (issue_operand),
+    .issue_load          (issue_load),
+    .issue_backward_next (issue_backward_next),
+    .issue_address_next  (issue_address_next),
+    .pipe_valid          (pipe_valid),
+    .hold                (hold),
+    .hold_group          (hold_group),
+    .hold_next           (hold_next),
+    .release_next        (release_next),
+    .forward_open        (forward_open),
+    .backward_open       (backward_open),
+    .wave_start          (wave_start),
+    .wave_backward       (wave_backward),
+    .wave_slot           (wave_slot),
+    .wave_pass           (wave_pass),
+    .mask_busy           (mask_busy),
+    .done_valid          (done_valid),
+    .done_slot           (done_slot),
+    .done_bank           (done_bank),
+    .bank_free_valid     (bank_free_valid),
+    .bank_free_bank      (bank_free_bank),
+    .bank_read_bank      (bank_read_bank),
+    .bank_read_beat      (bank_read_beat),
+    .bank_read_data      (bank_read_data),
+    .slots_in_use        (slots_in_use),
+    .banks_in_use        (banks_in_use),
+    .run_open            (run_open),
+    .run_backward        (run_backward)
   );
 
   dfc_stash u_stash (
@@ -484,31 +494,37 @@ module dfc_core (
   logic [63:0]   group_operand;
 
   dfc_weight_path u_weight_path (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .issue_valid    (issue_valid),
-    .issue_backward (issue_backward),
-    .issue_first    (issue_first),
-    .issue_last     (issue_last),
-    .issue_address  (issue_address),
-    .issue_operand  (issue_operand),
-    .hold           (hold),
-    .hold_release   (hold_release),
-    .forward_open   (forward_open),
-    .backward_open  (backward_open),
-    .word_valid     (word_valid),
-    .word_copy      (word_copy),
-    .word_macro     (word_macro),
-    .word_index     (word_index),
-    .word_data      (word_data),
-    .word_accept    (word_accept),
-    .spine_weight   (spine_weight),
-    .group_valid    (group_valid),
-    .group_first    (group_first),
-    .group_last     (group_last),
-    .group_operand  (group_operand),
-    .pipe_valid     (pipe_valid)
+    .clk                 (clk),
+    .rst                 (rst),
+    .rst_early           (rst_pipe[0]),
+    .scan_en             (scan_en),
+    .issue_valid         (issue_valid),
+    .issue_backward      (issue_backward),
+    .issue_first         (issue_first),
+    .issue_last          (issue_last),
+    .issue_address       (issue_address),
+    .issue_operand       (issue_operand),
+    .issue_load          (issue_load),
+    .issue_backward_next (issue_backward_next),
+    .issue_address_next  (issue_address_next),
+    .hold                (hold),
+    .hold_next           (hold_next),
+    .release_next        (release_next),
+    .hold_group          (hold_group),
+    .forward_open        (forward_open),
+    .backward_open       (backward_open),
+    .word_valid          (word_valid),
+    .word_copy           (word_copy),
+    .word_macro          (word_macro),
+    .word_index          (word_index),
+    .word_data           (word_data),
+    .word_accept         (word_accept),
+    .spine_weight        (spine_weight),
+    .group_valid         (group_valid),
+    .group_first         (group_first),
+    .group_last          (group_last),
+    .group_operand       (group_operand),
+    .pipe_valid          (pipe_valid)
   );
 
   // --------------------------------------------------------------------------
@@ -893,10 +909,30 @@ module dfc_core (
 
   assign run_credits = run_backward ? grad_credits : fwd_credits;
 
-  hold_within_three_cycles : assert property (@(posedge clk) disable iff (rst)
+  // The checks start once rst has been high for four cycles, because every
+  // flop, the reset pipe included, starts with any value.
+  logic [1:0] checks_reset_cycles;
+  logic       checks_armed;
+
+  initial checks_reset_cycles = 2'd0;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (checks_reset_cycles == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        checks_reset_cycles <= checks_reset_cycles + 2'd1;
+      end
+    end else begin
+      checks_reset_cycles <= 2'd0;
+    end
+  end
+
+  hold_within_three_cycles : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     ($past(run_open && (run_credits == 6'd0), 2) && $past(run_open) && ($past(run_backward, 2) == $past(run_backward))) |-> (hold_group == 4'hF));
 
-  release_within_three_cycles : assert property (@(posedge clk) disable iff (rst)
+  release_within_three_cycles : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     ($past(run_credits != 6'd0, 2) && ($past(run_backward, 2) == $past(run_backward))) |-> (hold_group == 4'h0));
 
 endmodule

@@ -38,6 +38,8 @@ module dfc_sequencer (
   output logic         grad_reserve,
   input  logic         fwd_credit_empty,
   input  logic         grad_credit_empty,
+  input  logic [5:0]   fwd_credits,
+  input  logic [5:0]   grad_credits,
 
   output logic         issue_valid,
   output logic         issue_backward,
@@ -45,11 +47,15 @@ module dfc_sequencer (
   output logic         issue_last,
   output logic [7:0]   issue_address,
   output logic [15:0]  issue_operand,
+  output logic         issue_load,
+  output logic         issue_backward_next,
+  output logic [7:0]   issue_address_next,
 
   input  logic         pipe_valid,
   output logic         hold,
   output logic [3:0]   hold_group,
-  output logic         hold_release,
+  output logic         hold_next,
+  output logic         release_next,
   output logic         forward_open,
   output logic         backward_open,
 
@@ -196,7 +202,11 @@ module dfc_sequencer (
   logic        op_last;
   logic [7:0]  op_address;
   logic [15:0] op_operand;
-  logic [31:0] op_gradient_pair;
+  logic [15:0] forward_first;
+  logic [15:0] forward_current;
+  logic [15:0] gradient_first;
+  logic [15:0] gradient_current;
+  logic [31:0] gradient_pair;
 
   assign advance     = ~hold;
   assign start       = ~issuing & launch_valid & (gap_count == 4'd8) & (launch_backward | operand_valid);
@@ -206,9 +216,21 @@ module dfc_sequencer (
   assign op_last     = op_backward ? (op_index[5:0] == 6'd63) : (op_index == 8'd255);
   assign op_address  = op_backward ? {(start ? launch_pass : run_pass), op_index[5:0]} : op_index;
 
-  assign op_gradient_pair = bank_entry[backward_bank][op_index[5:1]];
-  assign op_operand       = op_backward ? op_gradient_pair[16*op_index[0] +: 16] : operand_word[16*op_index[1:0] +: 16];
-  assign operand_take     = load & ~op_backward & (op_index[1:0] == 2'd3);
+  // operand select
+  // The operand word and the gradient entry are chosen from the issue count
+  // alone, and start only picks the first operand at the end, so the launch
+  // decision stays out of the wide select.
+  assign gradient_pair    = bank_entry[backward_bank][issue_count[5:1]];
+  assign gradient_current = issue_count[0] ? gradient_pair[31:16] : gradient_pair[15:0];
+  assign gradient_first   = bank_entry[backward_bank][0][15:0];
+  assign forward_current  = operand_word[16*issue_count[1:0] +: 16];
+  assign forward_first    = operand_word[15:0];
+  assign op_operand       = start ? (launch_backward ? gradient_first : forward_first) : (run_backward ? gradient_current : forward_current);
+  assign operand_take     = load & ~start & ~run_backward & (issue_count[1:0] == 2'd3);
+
+  assign issue_load          = load;
+  assign issue_backward_next = op_backward;
+  assign issue_address_next  = op_address;
 
   // issue register
   logic clk_issue_valid;
@@ -406,11 +428,16 @@ module dfc_sequencer (
   // The spine register is stage c+2 of the hold path. Each macro pair's tiles
   // take their own copy of it to split the fanout, and every stage from the
   // issue register on takes the same value, so all of them freeze together.
-  logic hold_next;
+  logic run_backward_next;
 
   assign run_open     = issuing | issue_valid | pipe_valid;
   assign hold_next    = run_open & (run_backward ? grad_credit_empty : fwd_credit_empty);
-  assign hold_release = hold & ~hold_next;
+
+  // The weight path plans its macro reads one cycle ahead and needs to know
+  // whether the hold of the next cycle is its last. The credit empty flops
+  // take credits == 0 at the next edge, so their next value is known here.
+  assign run_backward_next = ~rst & ((load & start) ? launch_backward : run_backward);
+  assign release_next      = ~rst & ~(run_backward_next ? (grad_credits == 6'd0) : (fwd_credits == 6'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -126,13 +126,14 @@ module dfc_stash (
   logic        prefetch_req;
   logic        prefetch_grant;
   logic        prefetch_inflight;
-  logic [1:0]  fifo_count;
-  logic        fifo_write_pointer;
-  logic        fifo_read_pointer;
-  logic [63:0] fifo_entry [2];
+  logic        tail_valid;
+  logic [63:0] tail_word;
   logic [63:0] prefetch_data;
+  logic        head_from_tail;
+  logic        head_load;
+  logic        tail_load;
 
-  assign prefetch_req   = prefetch_active & ((fifo_count + {1'b0, prefetch_inflight}) < 2'd2);
+  assign prefetch_req   = prefetch_active & ~(operand_valid & (tail_valid | prefetch_inflight));
   assign prefetch_grant = prefetch_req;
 
   always_ff @(posedge clk) begin
@@ -141,9 +142,6 @@ module dfc_stash (
       prefetch_slot_held <= 4'd0;
       prefetch_word      <= 7'd0;
       prefetch_inflight  <= 1'b0;
-      fifo_count         <= 2'd0;
-      fifo_write_pointer <= 1'b0;
-      fifo_read_pointer  <= 1'b0;
     end else begin
       if (prefetch_start) begin
         prefetch_active    <= 1'b1;
@@ -154,41 +152,50 @@ module dfc_stash (
         prefetch_word   <= prefetch_word + 7'd1;
       end
       prefetch_inflight <= prefetch_grant;
-      fifo_count        <= fifo_count + {1'b0, prefetch_inflight} - {1'b0, operand_take};
-      if (prefetch_inflight) begin
-        fifo_write_pointer <= ~fifo_write_pointer;
-      end
-      if (operand_take) begin
-        fifo_read_pointer <= ~fifo_read_pointer;
-      end
     end
   end
 
-  // Read data is undefined after a cycle with the enable low, so it is
-  // captured the cycle it appears.
-  for (genvar e = 0; e < 2; e++) begin : fifo
+  // Two-entry operand queue with a fixed head register, so the sequencer's
+  // operand select is driven from flops. Read data is undefined after a cycle
+  // with the enable low, so it is captured the cycle it appears.
+  assign head_from_tail = operand_take & tail_valid;
+  assign head_load      = head_from_tail | (prefetch_inflight & (~operand_valid | operand_take));
+  assign tail_load      = prefetch_inflight & operand_valid & ~(operand_take & ~tail_valid);
 
-    logic clk_entry;
-
-    dfc_clock_gate u_gate_entry (
-      .clk         (clk),
-      .enable      (prefetch_inflight & (fifo_write_pointer == e)),
-      .test_enable (scan_en),
-      .gated_clk   (clk_entry)
-    );
-
-    logic [63:0] data;
-
-    always_ff @(posedge clk_entry) begin
-      data <= prefetch_data;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+      tail_valid    <= 1'b0;
+    end else begin
+      operand_valid <= prefetch_inflight | tail_valid | (operand_valid & ~operand_take);
+      tail_valid    <= (tail_valid & (~operand_take | prefetch_inflight)) | (prefetch_inflight & operand_valid & ~operand_take);
     end
-
-    assign fifo_entry[e] = data;
-
   end
 
-  assign operand_valid = fifo_count != 2'd0;
-  assign operand_word  = fifo_entry[fifo_read_pointer];
+  logic clk_head;
+  logic clk_tail;
+
+  dfc_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_head)
+  );
+
+  dfc_clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_tail)
+  );
+
+  always_ff @(posedge clk_head) begin
+    operand_word <= head_from_tail ? tail_word : prefetch_data;
+  end
+
+  always_ff @(posedge clk_tail) begin
+    tail_word <= prefetch_data;
+  end
 
   // --------------------------------------------------------------------------
   // Arbitration and macros

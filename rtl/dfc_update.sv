@@ -323,16 +323,15 @@ module dfc_update (
   // Beat sequence
   // ---------------------------------------------------------------------------
 
-  logic       output_free;
+  logic       output_space;
   logic [3:0] gradient_beats;
   logic [5:0] activation_beats;
   logic       last_gradient;
   logic       last_activation;
   logic       sample_skip;
 
-  assign output_free     = ~upd_out_valid | upd_out_ready;
-  assign load_gradient   = sample_valid & sample_push & ~gradient_beats[3] & output_free;
-  assign load_activation = sample_valid & sample_push & gradient_beats[3] & (words_held == 2'd2) & output_free;
+  assign load_gradient   = sample_valid & sample_push & ~gradient_beats[3] & output_space;
+  assign load_activation = sample_valid & sample_push & gradient_beats[3] & (words_held == 2'd2) & output_space;
   assign last_gradient   = load_gradient & (gradient_beats == 4'd7);
   assign last_activation = load_activation & (activation_beats == 6'd31);
   assign sample_skip     = sample_valid & ~sample_push;
@@ -384,29 +383,58 @@ module dfc_update (
   end
 
   // ---------------------------------------------------------------------------
-  // Push output register
+  // Push output buffer
   // ---------------------------------------------------------------------------
 
-  // Ready from the port reaches the load enable through two gates. It cannot be
-  // registered first, because a beat must change in the cycle after it is taken.
-  logic output_load;
-  logic output_clk;
+  // Two entries: the output register and a skid register behind it. The
+  // engine loads a beat whenever the skid register is empty, so its decision
+  // comes from flops. upd_out_ready reaches only the load enables of the two
+  // entries, because a beat must change in the cycle after it is taken.
+  logic         push_load;
+  logic [127:0] push_data;
+  logic [9:0]   push_tag;
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic [9:0]   skid_tag;
+  logic         output_take;
+  logic         output_open;
+  logic         skid_load;
+  logic         skid_clk;
+  logic         output_clk;
 
-  assign output_load = load_gradient | load_activation;
+  assign push_load    = load_gradient | load_activation;
+  assign push_data    = load_gradient ? bank_read_data : {assembly_high, assembly_low};
+  assign push_tag     = load_gradient ? {1'b0, sample_slot, 2'b00, gradient_beats[2:0]} : {1'b1, sample_slot, activation_beats[4:0]};
+  assign output_space = ~skid_valid;
+  assign output_take  = upd_out_valid & upd_out_ready;
+  assign output_open  = ~upd_out_valid | upd_out_ready;
+  assign skid_load    = push_load & upd_out_valid & ~upd_out_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       upd_out_valid <= 1'b0;
-    end else if (output_load) begin
-      upd_out_valid <= 1'b1;
-    end else if (upd_out_ready) begin
-      upd_out_valid <= 1'b0;
+      skid_valid    <= 1'b0;
+    end else begin
+      upd_out_valid <= ~output_open | skid_valid | push_load;
+      skid_valid    <= (skid_valid & ~output_take) | skid_load;
     end
+  end
+
+  dfc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= push_data;
+    skid_tag  <= push_tag;
   end
 
   dfc_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load | rst),
+    .enable      (((skid_valid | push_load) & output_open) | rst),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -415,12 +443,12 @@ module dfc_update (
     if (rst) begin
       upd_out_data <= 128'd0;
       upd_out_tag  <= 10'd0;
-    end else if (load_gradient) begin
-      upd_out_data <= bank_read_data;
-      upd_out_tag  <= {1'b0, sample_slot, 2'b00, gradient_beats[2:0]};
+    end else if (skid_valid) begin
+      upd_out_data <= skid_data;
+      upd_out_tag  <= skid_tag;
     end else begin
-      upd_out_data <= {assembly_high, assembly_low};
-      upd_out_tag  <= {1'b1, sample_slot, activation_beats[4:0]};
+      upd_out_data <= push_data;
+      upd_out_tag  <= push_tag;
     end
   end
 

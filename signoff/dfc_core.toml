@@ -62,3 +62,13 @@ name = "dfc_tile"
 lef  = "build/dfc_tile/views/dfc_tile.lef"
 gds  = "build/dfc_tile/results/6_final.gds"
 lib  = { slow = "build/dfc_tile/views/dfc_tile_SS.lib", typical = "build/dfc_tile/views/dfc_tile_TT.lib", fast = "build/dfc_tile/views/dfc_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan; the functional modes hold scan_en and test_mode at 0"

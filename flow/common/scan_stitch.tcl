@@ -58,6 +58,23 @@ proc scan_port_edge {bterm die} {
   return [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
 }
 
+# Buffer next to a scan port, driven by a net, driving a new net. The ports
+# were buffered before the chains existed, so these get their own buffer.
+proc scan_port_buffer {block port net name} {
+  set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::env(SCAN_PORT_BUFFER)] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+
+  set core [$block getCoreArea]
+  set box  [$port getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # ----------------------------------------------------------------------------
 # Flops by clock
 # ----------------------------------------------------------------------------
@@ -159,14 +176,15 @@ dict for {clock bits} $chains_by_clock {
       incr last -1
     }
 
-    # stitch
+    # stitch, behind a buffer at the scan_in port
     set in_port  [$block findBTerm "scan_in\[$bit\]"]
     set out_port [$block findBTerm "scan_out\[$bit\]"]
-    set previous [$in_port getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
-      $in_port connect $previous
+    set port_net [$in_port getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in\[$bit\]"]
+      $in_port connect $port_net
     }
+    set previous [scan_port_buffer $block $in_port $port_net "scan_in_buffer_$bit"]
     set position 0
     foreach inst $order {
       [$inst findITerm SI] connect $previous
@@ -180,10 +198,12 @@ dict for {clock bits} $chains_by_clock {
       incr position
     }
 
-    # The RTL ties scan_out low, through a tie cell and a buffer.
-    set tied [$out_port getNet]
+    # The RTL ties scan_out low, through a tie cell and a buffer, which make
+    # way for a buffer from the last flop.
+    set tied     [$out_port getNet]
+    set buffered [scan_port_buffer $block $out_port $previous "scan_out_buffer_$bit"]
     $out_port disconnect
-    $out_port connect $previous
+    $out_port connect $buffered
     while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0
            && [llength [lmap term [$tied getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] == 0} {
       set driver_term [lindex [$tied getITerms] 0]

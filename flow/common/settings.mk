@@ -48,8 +48,9 @@ export SCAN_CONTROLS_FREE = 1
 # Scan
 # ----------------------------------------------------------------------------
 
-export SCAN_ENABLE     = scan_en
-export SCAN_MAX_LENGTH = 2000
+export SCAN_ENABLE      = scan_en
+export SCAN_MAX_LENGTH  = 2000
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Timing repair

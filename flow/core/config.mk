@@ -71,4 +71,19 @@ export SCAN_NEVER_LAST = *u_to_pclk.stage* *u_to_clk.stage*
 
 export PRE_IO_PLACEMENT_TCL  = $(CORE_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(CORE_DIR)/scan.tcl
-export PLACE_DENSITY         = 0.45
+
+# The top's own cells fill about a seventh of the area left by the macros, so
+# a low density spreads the link queues' mux trees, which the placer's
+# congestion estimate otherwise marks as hot.
+export PLACE_DENSITY = 0.45
+
+# The placer's congestion loop ran 27 to over 45 rounds without settling,
+# while global routing of such a placement had no overflow at 14.8% of the
+# tracks, so placement is driven by timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(CORE_DIR)/final.tcl

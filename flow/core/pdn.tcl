@@ -12,9 +12,9 @@ set core  [$block getCoreArea]
 # Wafer fabric tracks
 # ----------------------------------------------------------------------------
 
-# A third of the M7 tracks over the core belong to the wafer fabric: 64 of
-# every 192 tracks (4.096 um of each 12.288 um) are blocked as stripes
-# starting at the core's west edge. The M7 straps below sit in the free part.
+# A third of the M7 tracks over the core belong to the wafer fabric, so 64 of
+# every 192 tracks (4.096 um of each 12.288 um) are blocked in stripes from
+# the core's west edge on. The M7 straps below sit in the free part.
 set fabric_period  12.288
 set fabric_width    4.096
 set fabric_layer [$tech findLayer M7]
@@ -22,8 +22,7 @@ set fabric_layer [$tech findLayer M7]
 set stripe_x [$core xMin]
 while {$stripe_x < [$core xMax]} {
   set stripe_end [expr {min($stripe_x + round($fabric_width * $dbu), [$core xMax])}]
-  set obstruction [odb::dbObstruction_create $block $fabric_layer \
-                     $stripe_x [$core yMin] $stripe_end [$core yMax]]
+  odb::dbObstruction_create $block $fabric_layer $stripe_x [$core yMin] $stripe_end [$core yMax]
   set stripe_x [expr {$stripe_x + round($fabric_period * $dbu)}]
 }
 
