@@ -224,3 +224,8 @@ an assertion in the RTL.
   (``chain_free_at_load``).
 * Flits arrive on ``chain_in`` only in the train that follows a load
   (``chain_in_after_load``).
+
+The assertions of the lane and the tile are disabled until ``rst`` (``tile_rst``
+in the tile) has been high for four consecutive cycles, because in simulation
+every flop, the reset pipe included, starts with any value. The two guard flops
+of each module serve only the assertions and are removed in synthesis.

@@ -276,7 +276,13 @@ bank becomes full with flit 31 and is then the source of the next backward
 sample. Backward samples use the banks in the order in which they filled. A
 bank stays in use until ``dfc_update`` frees it (``bank_free_valid``).
 
-Operation ``j`` of a backward pass reads ``dy[j]`` from entry ``j/2``.
+Operation ``j`` of a backward pass reads ``dy[j]`` from entry ``j/2``. The
+read is made one cycle ahead. A lookahead register takes ``dy[j+1]`` when
+operation ``j`` is loaded into the issue register, so the issue register takes
+its operand from flops through one small mux. Operation 0 takes ``dy[0]``
+straight from the bank, and the lookahead index returns to 1 with the last
+operation of every pass. The hold stops the lookahead register with the issue
+register, and the latency at the ports is unchanged.
 The read port of ``dfc_update`` returns, for beat ``b`` of bank
 ``bank_read_bank``, entries ``4b`` to ``4b+3``, which are ``dy[8b]`` to
 ``dy[8b+7]`` with the lower index in the lower bits. The read is

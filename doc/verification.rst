@@ -9,7 +9,7 @@ The core is verified by one self-checking testbench, ``dfc_core_tb``, written
 from the specification and not from the RTL. It drives ``dfc_core`` only
 through its ports, with models of the four link partners, the update engine and
 an APB master around it, and compares every result flit and every pushed beat
-bit for bit with its own copy of the numerics. It has ten runs, selected with
+bit for bit with its own copy of the numerics. It has eleven runs, selected with
 ``+test=NAME``. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``
 followed by the number of failures, and each failure is printed where it is
 found, with the run, sample, flit and the expected and received values.
@@ -34,8 +34,8 @@ Module                      Copies    Role
 ==========================  ========  ============================================================
 
 The reference model ``model/dfc_model.py`` and the case generator
-``model/gen_cases.py`` write ``tests/cases/numerics.hex``, which the
-``numerics`` run reads.
+``model/gen_cases.py`` write ``tests/cases/numerics.hex`` and
+``tests/cases/carry.hex``, which the ``numerics`` run reads.
 
 1.2 Clocks
 ----------
@@ -114,8 +114,9 @@ of either sign, and a sum whose result depends on the interleaving. It also
 runs one sample through an identity slice, whose 320 results are known.
 
 ``model/gen_cases.py`` builds one W and eight samples around these corners and
-writes their inputs and the model's results. It counts each corner as the model
-meets it, and it writes no file unless every class in the table below occurs.
+writes their inputs and the model's results to ``numerics.hex``. It counts each
+corner as the model meets it, and it writes no file unless every class in the
+table below occurs.
 
 =======================  ==============================================================
 Class                    Example in the vectors
@@ -130,6 +131,30 @@ cancellation             exactly opposite partial sums
 ties                     FP32 and BF16 ties rounded both ways
 ReLU                     negative results, -0, NaN passing
 =======================  ==============================================================
+
+The second file, ``carry.hex``, holds three samples on a slice of ones, so that
+every lane adds the activations themselves and all 64 lanes see the same
+additions. Each partial sum carries eight chains of a few products. A chain
+builds a value, adds one product that rounds it up, and then subtracts the
+rounded sum piece by piece, so the correct partial sum returns to +0 and an
+error in the rounding reaches the output unchanged. The chains run from large
+to small exponents, so a later chain never hides an earlier error. The samples
+run with ReLU disabled. The generator classifies every addition of the wave
+from the exact sum, and it writes neither file unless each class below occurs.
+
+============================  =========================================================
+Class                         Addition
+============================  =========================================================
+carry, sum one place up       carry out of the significands, kept fraction ending in
+                              1 to 22 ones, rounded up (23 ones cannot occur with an
+                              8-bit product)
+carry, sum in place           kept fraction ending in 1 to 23 ones, rounded up
+carry, sum one place down     a partial sum two or more places below a power of two
+                              subtracted from it, kept fraction ending in 1 to 23
+                              ones, rounded up by a tie
+tie kept, sum one place up    carry out, exact tie with an even fraction
+exponent field 8              a partial sum near 2^-119 entering the next addition
+============================  =========================================================
 
 3 Scoreboard rules
 ==================
@@ -232,7 +257,8 @@ The runs are listed below with the review findings they cover
        exact
    * - ``numerics``
      - The eight samples of ``tests/cases/numerics.hex`` on its W, the last four
-       with ReLU disabled.
+       with ReLU disabled, then the three samples of ``tests/cases/carry.hex``
+       on a slice of ones, with ReLU disabled.
      - none
      - every result equal to the bench's numerics and to the file
    * - ``reset_clk``
@@ -264,6 +290,74 @@ The runs are listed below with the review findings they cover
      - none
      - every register value as in Polegate-DFC Interface, section 4, and the
        Polegate-DFC Registers document
+   * - ``stress``
+     - 4 samples with pushing enabled and ``upd_out_ready`` held low, so both
+       gradient banks stay busy and the next two gradient vectors fill the
+       48-entry ``grad_in`` buffer, held full for 200 cycles and then
+       released. Three times, a transposed word that completes while one
+       sample's backward wave runs and before the next sample's gradient
+       vector is complete. Four region resets while results leave the lanes,
+       the collector and the backward wave, each followed by clean samples.
+     - R4, R5, R6
+     - ``grad_in`` sender out of credits with flits waiting, ``STATUS``
+       showing both banks in use, every result and pushed beat exact, the
+       waiting word used by the next backward wave
+
+4.1 Mutants
+-----------
+
+The mutant draws of the top level left the survivors below, each of which got a
+better test or is shown to be unreachable from the ports. The rounding
+incrementers are mutated in one lane, so their test runs the same additions in
+every lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 20 42
+
+   * - Mutant
+     - Run
+     - Test or reason
+   * - ``dfc_prefix_add`` propagate term stuck at 1 or inverted, in the
+       three rounding incrementers of ``dfc_fp32_add``
+     - ``numerics``
+     - ``carry.hex``, every run of trailing ones in each of the three placements
+       of the sum
+   * - ``dfc_fp32_add`` guard bit stuck at 1 in the rounding of a sum one place
+       up
+     - ``numerics``
+     - ``carry.hex``, an exact tie on an even fraction after a carry out
+   * - ``dfc_fp32_add`` exponent bit 3 lost from the hidden bit of operand A
+     - ``numerics``
+     - ``carry.hex``, partial sums of exponent field 8 added to further
+       products
+   * - ``dfc_sequencer`` pass 0 launched while a transposed word waits
+     - ``stress``
+     - the transposed word completed before the next gradient vector
+   * - ``dfc_link_rx`` clock gate of ``grad_in`` entry 38 inverted
+     - ``stress``
+     - the ``grad_in`` buffer filled to 48 entries and drained
+   * - ``dfc_apb`` pending state of the handshake never entered
+     - none
+     - Unreachable at the specified clocks. A new setup phase is registered two
+       ``pclk`` edges after the answer at the earliest, and the acknowledge has
+       fallen by then, through two ``clk`` edges and two ``pclk`` edges of
+       synchronization. The state is reached only with ``pclk`` faster than
+       about 1.2 ns.
+   * - ``dfc_tile`` reset value of ``input_valid`` and ``dfc_lane`` reset of
+       ``ring_valid``
+     - none
+     - Not visible at the ports. Both reload from reset flops within three
+       cycles of a reset. A stray product that enters a ring after reset is
+       discarded by the zero injection of the next wave's first four
+       products, and no wave can start sooner than the credit delay and 128
+       flits after reset. The ``stress`` run still resets the core while
+       results leave the lanes.
+   * - ``dfc_collector`` send enabled without a wave descriptor
+     - none
+     - Not visible at the ports. The result buffer and the descriptor count
+       clear together in reset, and results reach the collector only for a
+       launched wave, so a present entry always has its descriptor.
 
 5 Commands
 ==========
@@ -276,7 +370,7 @@ replaced by random ones (``--x-assign unique --x-initial unique``).
 Command               Action
 ====================  ===========================================================
 ``make bench``        builds the bench with the RTL and runs every run
-``make cases``        writes ``tests/cases/numerics.hex`` again from the model
+``make cases``        writes both case files in ``tests/cases`` again from the model
 ``make model-test``   checks the model against the hand-worked values
 ====================  ===========================================================
 

@@ -179,6 +179,26 @@ module dfc_lane (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks start once rst has been high for four cycles, because every
+  // flop, the reset pipe included, starts with any value.
+  logic [1:0] checks_reset_cycles;
+  logic       checks_armed;
+
+  initial checks_reset_cycles = 2'd0;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (checks_reset_cycles == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        checks_reset_cycles <= checks_reset_cycles + 2'd1;
+      end
+    end else begin
+      checks_reset_cycles <= 2'd0;
+    end
+  end
+
   // product index within the wave, modulo four, and open wave
   logic [1:0] product_index;
   logic       wave_open;
@@ -194,27 +214,27 @@ module dfc_lane (
   end
 
   // a wave has no bubbles
-  no_bubble : assert property (@(posedge clk) disable iff (rst)
+  no_bubble : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !wave_open || multiply_valid);
 
   // a wave has a multiple of four products, so its last one meets partial sum 3
-  wave_length : assert property (@(posedge clk) disable iff (rst)
+  wave_length : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(multiply_valid && multiply_last) || ((multiply_first ? 2'd0 : product_index) == 2'd3));
 
   // a started reduction is never cut short by the next one
-  reduction_completes : assert property (@(posedge clk) disable iff (rst)
+  reduction_completes : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(product_valid && product_last && drain_busy) || (drain_step == 4'd11));
 
   // the ring has no slot for a product during a reduction add
-  no_product_in_reduction : assert property (@(posedge clk) disable iff (rst)
+  no_product_in_reduction : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(product_valid && drain_reduce));
 
   // a saved partial sum never meets a product at the addend register
-  no_product_at_save : assert property (@(posedge clk) disable iff (rst)
+  no_product_at_save : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(multiply_valid && drain_save));
 
   // the next wave enters the ring no earlier than step 9
-  wave_gap : assert property (@(posedge clk) disable iff (rst)
+  wave_gap : assert property (@(posedge clk) disable iff (rst || !checks_armed)
     !(product_valid && drain_busy && (drain_step < 4'd8)));
 
 endmodule

@@ -206,7 +206,6 @@ module dfc_sequencer (
   logic [15:0] forward_current;
   logic [15:0] gradient_first;
   logic [15:0] gradient_current;
-  logic [31:0] gradient_pair;
 
   assign advance     = ~hold;
   assign start       = ~issuing & launch_valid & (gap_count == 4'd8) & (launch_backward | operand_valid);
@@ -216,12 +215,46 @@ module dfc_sequencer (
   assign op_last     = op_backward ? (op_index[5:0] == 6'd63) : (op_index == 8'd255);
   assign op_address  = op_backward ? {(start ? launch_pass : run_pass), op_index[5:0]} : op_index;
 
+  // gradient lookahead
+  // The gradient of the next backward operation is read from the bank one
+  // cycle ahead into a register, so the wide bank select ends in a flop and
+  // the issue register sees only the operand mux below. The lookahead index
+  // is 1 between passes, because operation 0 takes its gradient at start.
+  logic        gradient_load;
+  logic [5:0]  gradient_index;
+  logic [31:0] gradient_pair [2];
+  logic [15:0] gradient_ahead [2];
+
+  assign gradient_load = load & op_backward;
+
+  for (genvar b = 0; b < 2; b++) begin : lookahead
+    assign gradient_pair[b]  = bank_entry[b][gradient_index[5:1]];
+    assign gradient_ahead[b] = gradient_index[0] ? gradient_pair[b][31:16] : gradient_pair[b][15:0];
+  end
+
+  logic clk_gradient;
+
+  dfc_clock_gate u_gate_gradient (
+    .clk         (clk),
+    .enable      (gradient_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_gradient)
+  );
+
+  always_ff @(posedge clk_gradient) begin
+    if (rst) begin
+      gradient_index   <= 6'd1;
+      gradient_current <= 16'd0;
+    end else begin
+      gradient_index   <= op_last ? 6'd1 : gradient_index + 6'd1;
+      gradient_current <= gradient_ahead[backward_bank];
+    end
+  end
+
   // operand select
-  // The operand word and the gradient entry are chosen from the issue count
-  // alone, and start only picks the first operand at the end, so the launch
-  // decision stays out of the wide select.
-  assign gradient_pair    = bank_entry[backward_bank][issue_count[5:1]];
-  assign gradient_current = issue_count[0] ? gradient_pair[31:16] : gradient_pair[15:0];
+  // The stash word and the gradient are both flops here, and start only picks
+  // the first operand at the end, so the launch decision stays out of the
+  // wide selects.
   assign gradient_first   = bank_entry[backward_bank][0][15:0];
   assign forward_current  = operand_word[16*issue_count[1:0] +: 16];
   assign forward_first    = operand_word[15:0];

@@ -187,16 +187,36 @@ module dfc_tile #(
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks start once tile_rst has been high for four cycles, because
+  // every flop, the reset pipe included, starts with any value.
+  logic [1:0] checks_reset_cycles;
+  logic       checks_armed;
+
+  initial checks_reset_cycles = 2'd0;
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (tile_rst) begin
+      if (checks_reset_cycles == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        checks_reset_cycles <= checks_reset_cycles + 2'd1;
+      end
+    end else begin
+      checks_reset_cycles <= 2'd0;
+    end
+  end
+
   // lanes finish together
-  lanes_in_lockstep : assert property (@(posedge clk) disable iff (tile_rst)
+  lanes_in_lockstep : assert property (@(posedge clk) disable iff (tile_rst || !checks_armed)
     (lane_valid == '0) || (lane_valid == '1));
 
   // a result load never overwrites a flit still passing down the chain
-  chain_free_at_load : assert property (@(posedge clk) disable iff (tile_rst)
+  chain_free_at_load : assert property (@(posedge clk) disable iff (tile_rst || !checks_armed)
     !load || (above_valid == '0));
 
   // flits from above come only in the train that follows a load
-  chain_in_after_load : assert property (@(posedge clk) disable iff (tile_rst)
+  chain_in_after_load : assert property (@(posedge clk) disable iff (tile_rst || !checks_armed)
     !chain_in_valid || chain_active);
 
 endmodule
