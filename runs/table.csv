@@ -14,3 +14,4 @@ tile_cts_5,2026-12-20,ce2aa98,dfc_tile,cts,0.3,0.0,9.7,,,1466.5,10650
 core_place_2,2026-12-20,uncommitted,dfc_core,place,-257,-31161,,0,,8283,44919
 tile_final_1,2026-12-20,ce2aa98,dfc_tile,final,4.6,0.0,9.0,0,0,1467.8,10668
 core_place_3,2026-12-20,uncommitted,dfc_core,global place (stopped),,,,,,,
+tile_final_2,2026-12-20,ce2aa98,dfc_tile,final,27.1,0.0,8.6,0,0,1472.0,10727

@@ -92,3 +92,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan; the functional modes hold scan_en and test_mode at 0"
+
+# ----------------------------------------------------------------------------
+# Faults for the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "tile_pin_side"
+build   = "env FAULT_DB=build/dfc_tile/results/3_place.odb FAULT_OUT=build/dfc_tile/results/3_place.odb openroad -exit -no_init tests/faults/tile_pin_side.tcl"
+command = "make -f mk/tile.mk tile-check"
+says    = "FAIL  signal pins on their sides"
+needs   = ["build/dfc_tile/results/3_place.odb"]

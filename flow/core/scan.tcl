@@ -13,7 +13,11 @@ set block [ord::get_db_block]
 
 # The RTL joins the eight chains of the tiles in each column north to south
 # and ties scan_out low. Column c (0 to 3, west to east) leaves its row-3
-# tile as scan_out[8c+k], which is connected here in place of the tie.
+# tile as scan_out[8c+k], which is connected here in place of the tie through
+# a buffer at the tile's pin. The tile's Liberty gives its outputs no slew
+# limit, so without the buffer the 340 um run to the north edge is never
+# repaired.
+set drive_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set columns [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dfc_tile"} {
@@ -35,10 +39,18 @@ foreach x [lsort -integer [dict keys $columns]] {
       $tile_out connect $chain
     }
 
+    set drive [odb::dbInst_create $block $drive_master "scan_out_${bit}_drive"]
+    lassign [$tile_out getAvgXY] found pin_x pin_y
+    $drive setLocation $pin_x $pin_y
+    $drive setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_${bit}_drive"]
+    [$drive findITerm A] connect $chain
+    [$drive findITerm Y] connect $port_net
+
     # Remove the tie and its port buffer once nothing else reads them.
     set tied [$port getNet]
     $port disconnect
-    $port connect $chain
+    $port connect $port_net
     while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0
            && [llength [lmap term [$tied getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] == 0} {
       set driver_term [lindex [$tied getITerms] 0]
