@@ -7,7 +7,9 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 .DEFAULT_GOAL := all
 
-SIGNOFF      ?= signoff
+# The flow's settings export SCAN_CONTROLS_FREE to every recipe; sign-off
+# reads the SDC as the modes define it, without that switch.
+SIGNOFF      ?= env -u SCAN_CONTROLS_FREE signoff
 SIGNOFF_JOBS ?= 8
 
 include $(sort $(wildcard mk/*.mk))
