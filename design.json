@@ -72,7 +72,8 @@
       "+test=numerics",
       "+test=reset_clk",
       "+test=reset_pclk",
-      "+test=apb"
+      "+test=apb",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

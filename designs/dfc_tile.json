@@ -61,7 +61,8 @@
       "+test=numerics",
       "+test=reset_clk",
       "+test=reset_pclk",
-      "+test=apb"
+      "+test=apb",
+      "+test=stress"
     ]
   },
   "spec": "doc/lane.rst",

@@ -132,14 +132,17 @@ ties                     FP32 and BF16 ties rounded both ways
 ReLU                     negative results, -0, NaN passing
 =======================  ==============================================================
 
-The second file, ``carry.hex``, holds three samples on a slice of ones, so that
+The second file, ``carry.hex``, holds five samples on a slice of ones, so that
 every lane adds the activations themselves and all 64 lanes see the same
 additions. Each partial sum carries eight chains of a few products. A chain
 builds a value, adds one product that rounds it up, and then subtracts the
 rounded sum piece by piece, so the correct partial sum returns to +0 and an
 error in the rounding reaches the output unchanged. The chains run from large
-to small exponents, so a later chain never hides an earlier error. The samples
-run with ReLU disabled. The generator classifies every addition of the wave
+to small exponents, so a later chain never hides an earlier error. Each run of
+ones comes twice, once with random bits above it and once as the only zero in a
+fraction of ones, because the incrementers share carry terms between spans and
+a shared term shows only when the bits around it are ones. The samples run
+with ReLU disabled. The generator classifies every addition of the wave
 from the exact sum, and it writes neither file unless each class below occurs.
 
 ============================  =========================================================
@@ -257,7 +260,7 @@ The runs are listed below with the review findings they cover
        exact
    * - ``numerics``
      - The eight samples of ``tests/cases/numerics.hex`` on its W, the last four
-       with ReLU disabled, then the three samples of ``tests/cases/carry.hex``
+       with ReLU disabled, then the five samples of ``tests/cases/carry.hex``
        on a slice of ones, with ReLU disabled.
      - none
      - every result equal to the bench's numerics and to the file
@@ -294,10 +297,11 @@ The runs are listed below with the review findings they cover
      - 4 samples with pushing enabled and ``upd_out_ready`` held low, so both
        gradient banks stay busy and the next two gradient vectors fill the
        48-entry ``grad_in`` buffer, held full for 200 cycles and then
-       released. Three times, a transposed word that completes while one
+       released. Six times, a transposed word that completes while one
        sample's backward wave runs and before the next sample's gradient
-       vector is complete. Four region resets while results leave the lanes,
-       the collector and the backward wave, each followed by clean samples.
+       vector is complete. Four region resets while a forward result leaves
+       the collector, 0 to 39 cycles after its first flit, and one in a
+       backward wave, each followed by clean samples.
      - R4, R5, R6
      - ``grad_in`` sender out of credits with flits waiting, ``STATUS``
        showing both banks in use, every result and pushed beat exact, the
@@ -306,10 +310,10 @@ The runs are listed below with the review findings they cover
 4.1 Mutants
 -----------
 
-The mutant draws of the top level left the survivors below, each of which got a
-better test or is shown to be unreachable from the ports. The rounding
-incrementers are mutated in one lane, so their test runs the same additions in
-every lane.
+The mutant draws of the top level and of the tile left the survivors below,
+each of which got a better test or is shown to be unreachable from the ports.
+The rounding incrementers are mutated in one lane, so their test runs the same
+additions in every lane.
 
 .. list-table::
    :header-rows: 1
@@ -344,15 +348,20 @@ every lane.
        fallen by then, through two ``clk`` edges and two ``pclk`` edges of
        synchronization. The state is reached only with ``pclk`` faster than
        about 1.2 ns.
-   * - ``dfc_tile`` reset value of ``input_valid`` and ``dfc_lane`` reset of
-       ``ring_valid``
+   * - ``dfc_tile`` reset value of ``input_valid``, ``dfc_lane`` reset value
+       of ``product_valid`` and reset of ``ring_valid``
      - none
-     - Not visible at the ports. Both reload from reset flops within three
-       cycles of a reset. A stray product that enters a ring after reset is
+     - Not visible at the ports. All three reload from reset flops within
+       three cycles of a reset. A stray product that enters a ring after reset is
        discarded by the zero injection of the next wave's first four
        products, and no wave can start sooner than the credit delay and 128
        flits after reset. The ``stress`` run still resets the core while
        results leave the lanes.
+   * - ``dfc_tile`` reset value of ``chain_active``
+     - none
+     - Not visible at the ports. The flag only clocks the top stage of the
+       result chain, which then loads the empty ``chain_in``, and it falls
+       on the first edge after reset.
    * - ``dfc_collector`` send enabled without a wave descriptor
      - none
      - Not visible at the ports. The result buffer and the descriptor count
@@ -383,22 +392,23 @@ models of kit cells from the kit instead.
 6 Run time
 ==========
 
-The ten runs take about 20 s together in Verilator 5.046 on one thread, against
-the specification's 40 s, after a build of about 2.5 minutes. The times of one
-such run are given below.
+The eleven runs take about 28 s together in Verilator 5.046 on one thread,
+against the specification's 40 s, after a build of about 2 minutes. The times
+below are from one ``make bench`` on a machine shared with two mutant checks.
 
 ================  ==========  ==========
 Run               ``clk``     Wall time
                   cycles
 ================  ==========  ==========
-``workload``      21,948      3.7 s
-``idle``          11,622      1.3 s
-``half_rate``     17,342      2.4 s
-``single``        9,473       1.0 s
-``backpressure``  18,697      2.4 s
-``update``        15,547      1.9 s
-``numerics``      13,343      1.6 s
-``reset_clk``     14,709      1.6 s
-``reset_pclk``    12,083      1.6 s
-``apb``           17,398      2.3 s
+``workload``      21,948      3.6 s
+``idle``          11,622      1.0 s
+``half_rate``     17,342      1.9 s
+``single``        9,473       1.1 s
+``backpressure``  18,697      2.0 s
+``update``        15,547      2.5 s
+``numerics``      24,490      4.7 s
+``reset_clk``     14,709      2.2 s
+``reset_pclk``    12,083      1.8 s
+``apb``           17,398      2.4 s
+``stress``        27,460      4.5 s
 ================  ==========  ==========

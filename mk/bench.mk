@@ -16,8 +16,8 @@ TB_FILES    := tb/dfc_tb_pkg.sv \
                tb/dfc_tb_update_engine.sv \
                tb/dfc_tb_apb_master.sv \
                tb/dfc_core_tb.sv
-BENCH_RUNS  := workload idle half_rate single backpressure update numerics reset_clk reset_pclk apb
-CASE_FILES  := tests/cases/numerics.hex
+BENCH_RUNS  := workload idle half_rate single backpressure update numerics reset_clk reset_pclk apb stress
+CASE_FILES  := tests/cases/numerics.hex tests/cases/carry.hex
 
 .PHONY: bench bench-build cases model-test
 
@@ -56,7 +56,7 @@ $(BENCH_DIR):
 cases:
 	python3 model/gen_cases.py tests/cases
 
-$(CASE_FILES): model/gen_cases.py model/dfc_model.py
+$(CASE_FILES) &: model/gen_cases.py model/dfc_model.py
 	python3 model/gen_cases.py tests/cases
 
 model-test:

@@ -127,21 +127,205 @@ def make_sample(rng, number):
 
 
 # ----------------------------------------------------------------------------
-# File
+# Rounding carries
 # ----------------------------------------------------------------------------
 
-def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
-    rng = random.Random(SEED)
-    weights = make_weights(rng)
+# The second file runs on a slice of ones, so every lane adds the activations
+# themselves and all 64 lanes see the same additions. Each partial sum holds a
+# few chains. A chain builds a value, adds one operand that rounds it, and then
+# subtracts the rounded sum piece by piece, so it ends at +0 and any error in
+# the rounding stays in the partial sum and reaches the output. Chains run from
+# large to small exponents, so an error is never hidden under a later chain.
+CARRY_SEED = 20262
+CARRY_SAMPLES = 5
+CARRY_SLOTS = [245, 212, 179, 146, 113, 80, 47]
+EXPONENT_EIGHT = 8
+LEFT_RUNS = list(range(1, 24))
 
+# Two operands of at most 24 and 8 bits cannot carry out with a fraction of
+# all ones, so the right placement stops at 22.
+RIGHT_RUNS = list(range(1, 23))
+
+CARRY_EVENTS = (
+    [f"carry_level_{k}" for k in range(1, 24)]
+    + [f"carry_right_{k}" for k in RIGHT_RUNS]
+    + [f"carry_left_{k}" for k in LEFT_RUNS]
+    + ["right_tie_down", "operand_exponent_8"]
+)
+
+carry_events = {name: 0 for name in CARRY_EVENTS}
+
+
+def bf16_of(significand, lsb_exponent, sign=0):
+    """BF16 holding significand * 2**lsb_exponent (at most 8 significant bits)."""
+    top = significand.bit_length() - 1
+    exponent = lsb_exponent + top + 127
+    assert 0 < top + 1 <= 8 and 0 < exponent < 255
+    return bf16(sign, exponent, (significand << (7 - top)) & 0x7F)
+
+
+def pieces(significand, lsb_exponent, sign=0):
+    """BF16 values that add up to significand * 2**lsb_exponent, largest first."""
+    values = []
+    while significand:
+        low = max(significand.bit_length() - 8, 0)
+        chunk = significand >> low
+        values.append(bf16_of(chunk, lsb_exponent + low, sign))
+        significand -= chunk << low
+    return values
+
+
+def cancel(value):
+    """BF16 values that bring the FP32 value back to zero."""
+    sign, exponent, fraction = model.fp32_fields(value)
+    return pieces(0x800000 | fraction, exponent - 150, sign ^ 1)
+
+
+def run_pattern(rng, bits, run, solid):
+    """Significand with exactly `run` trailing ones, random or all ones above."""
+    value = (1 << bits) - 1 if solid else (1 << (bits - 1)) | rng.getrandbits(bits - 1)
+    value |= (1 << run) - 1
+    if run < 23:
+        value &= ~(1 << run)
+    return value
+
+
+def level_chain(rng, exponent, run, solid):
+    lsb = exponent - 150
+    large = run_pattern(rng, 24, run, solid)
+    small = bf16_of(0x80 | rng.getrandbits(7), lsb - 8)
+    return pieces(large, lsb) + [small]
+
+
+def right_chain(rng, exponent, run, solid):
+    lsb = exponent - 150
+    kept = run_pattern(rng, 24, run, solid) & ~(1 << 22 if solid else 0)
+    total = (kept << 1) | 1
+    while True:
+        addend = (0x80 | rng.getrandbits(7)) << 16
+        large = total - addend
+        if 1 << 23 <= large < 1 << 24:
+            return pieces(large, lsb) + [bf16_of(addend >> 16, lsb + 16)]
+
+
+def left_chain(rng, exponent, run, solid):
+    # A power of two minus a partial sum two or more places below it. The
+    # difference loses one place, its kept fraction ends in `run` ones, and
+    # the half bit left over is a tie that rounds the odd fraction up.
+    kept = run_pattern(rng, 24, run, solid)
+    partial = 2 * ((1 << 24) - kept) - 1
+    return pieces(partial, exponent - 152) + [bf16(1, exponent, 0)]
+
+
+def eight_chain(rng):
+    first = bf16(0, EXPONENT_EIGHT, rng.getrandbits(7))
+    second = bf16(rng.getrandbits(1), EXPONENT_EIGHT, rng.getrandbits(7))
+    return [first, second]
+
+
+def closed(chain):
+    """The chain followed by the subtraction of its own sum."""
+    total = 0
+    for value in chain:
+        total = model.fp32_add(total, model.bf16_product(value, ONE))
+    chain = chain + ([] if total & 0x7FFFFFFF == 0 else cancel(total))
+    total = 0
+    for value in chain:
+        total = model.fp32_add(total, model.bf16_product(value, ONE))
+    assert total == 0
+    return chain
+
+
+def add_shape(a, b):
+    """Placement, fraction run of ones and rounding of one FP32 addition."""
+    exponents = [model.fp32_fields(v)[1] for v in (a, b) if v & 0x7FFFFFFF]
+    total = abs(model.fp32_exact(a) + model.fp32_exact(b))
+    if len(exponents) < 2 or total == 0 or max(exponents) == 0xFF:
+        return None
+    drop = total.bit_length() - 24
+    if drop <= 0:
+        return None
+    place = {1: "right", 0: "level", -1: "left"}.get(total.bit_length() - 23 - max(exponents))
+    kept = total >> drop
+    rest = total - (kept << drop)
+    half = 1 << (drop - 1)
+    fraction = kept & 0x7FFFFF
+    run = 0
+    while run < 23 and fraction >> run & 1:
+        run += 1
+    return place, run, rest > half or (rest == half and kept & 1), rest == half
+
+
+def count_carries(x):
+    """Walk one lane of a forward wave on the slice of ones and count its corners."""
+    partial = [0, 0, 0, 0]
+    for n, value in enumerate(x):
+        product = model.bf16_product(value, ONE)
+        k = n % 4
+        if partial[k] & 0x7FFFFFFF and model.fp32_fields(partial[k])[1] == EXPONENT_EIGHT:
+            carry_events["operand_exponent_8"] += 1
+        shape = add_shape(partial[k], product)
+        if shape:
+            place, run, up, tie = shape
+            if up and place and f"carry_{place}_{run}" in carry_events:
+                carry_events[f"carry_{place}_{run}"] += 1
+            if place == "right" and tie and not up:
+                carry_events["right_tie_down"] += 1
+        partial[k] = model.fp32_add(partial[k], product)
+
+
+def carry_samples(rng):
+    # Each run comes once with random bits above it and once with a single
+    # zero in a fraction of ones, since the carry terms are shared between
+    # spans and one shared term shows only when the bits around it are ones.
+    chains = []
+    for solid in (False, True):
+        chains += [("level", run, solid) for run in range(1, 24)]
+        chains += [("right", run, solid) for run in [0] + RIGHT_RUNS]
+        chains += [("left", run, solid) for run in LEFT_RUNS]
+    spare = 4 * len(CARRY_SLOTS) * CARRY_SAMPLES - len(chains)
+    chains += [rng.choice(chains) for _ in range(spare)]
+    rng.shuffle(chains)
+
+    samples = []
+    for number in range(CARRY_SAMPLES):
+        columns = [[] for _ in range(4)]
+        for k in range(4):
+            for base in CARRY_SLOTS:
+                kind, run, solid = chains.pop()
+                exponent = base + rng.randint(-3, 3)
+                if kind == "level":
+                    chain = level_chain(rng, exponent, run, solid)
+                elif kind == "right":
+                    chain = right_chain(rng, exponent, run, solid)
+                else:
+                    chain = left_chain(rng, exponent, run, solid)
+                columns[k] += closed(chain)
+            columns[k] += closed(eight_chain(rng))
+        x = [0] * model.INPUTS
+        for k in range(4):
+            assert len(columns[k]) <= model.INPUTS // 4
+            for m, value in enumerate(columns[k]):
+                x[4 * m + k] = value
+        dy = [random_value(rng, 116, 130) for _ in range(model.LANES)]
+        count_carries(x)
+        samples.append((x, dy))
+    return samples
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def file_lines(seed, weights, samples, relu_flags):
+    count = len(samples)
     lines = [
-        f"// Generated by model/gen_cases.py (seed {SEED}) from the reference model in",
+        f"// Generated by model/gen_cases.py (seed {seed}) from the reference model in",
         "// model/dfc_model.py. Do not edit; run make cases.",
         "// 0x0000: W[j][i] at 256j+i",
-        f"// 0x4000 + 0x280 s, for samples s = 0..{SAMPLES - 1}: x[0..255], dy[0..63],",
+        f"// 0x4000 + 0x280 s, for samples s = 0..{count - 1}: x[0..255], dy[0..63],",
         "//   then the expected y[0..63] and dx[0..255]",
-        f"// 0x{0x4000 + 0x280 * SAMPLES:04X} + s: 1 where the sample runs with ReLU enabled",
+        f"// 0x{0x4000 + 0x280 * count:04X} + s: 1 where the sample runs with ReLU enabled",
     ]
 
     lines.append("@0000")
@@ -149,28 +333,44 @@ def main():
         for start in range(0, model.INPUTS, 16):
             lines.append(" ".join(f"{v:04x}" for v in row[start:start + 16]))
 
-    for number in range(SAMPLES):
-        x, dy = make_sample(rng, number)
-        y = model.forward(x, weights, relu_enable=bool(RELU[number]))
+    for number, (x, dy) in enumerate(samples):
+        y = model.forward(x, weights, relu_enable=bool(relu_flags[number]))
         dx = model.backward(dy, x, weights)
         lines.append(f"@{0x4000 + 0x280 * number:04x}")
         for values in (x, dy, y, dx):
             for start in range(0, len(values), 16):
                 lines.append(" ".join(f"{v:04x}" for v in values[start:start + 16]))
 
-    lines.append(f"@{0x4000 + 0x280 * SAMPLES:04x}")
-    lines.append(" ".join(f"{flag:04x}" for flag in RELU))
+    lines.append(f"@{0x4000 + 0x280 * count:04x}")
+    lines.append(" ".join(f"{flag:04x}" for flag in relu_flags))
+    return lines
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
+    rng = random.Random(SEED)
+    weights = make_weights(rng)
+    samples = [make_sample(rng, number) for number in range(SAMPLES)]
+    corner_lines = file_lines(SEED, weights, samples, RELU)
+
+    carry_rng = random.Random(CARRY_SEED)
+    ones = [[ONE] * model.INPUTS for _ in range(model.LANES)]
+    carry_lines = file_lines(CARRY_SEED, ones, carry_samples(carry_rng), [0] * CARRY_SAMPLES)
 
     missing = [name for name in REQUIRED_EVENTS if model.events[name] == 0]
+    missing += [name for name in CARRY_EVENTS if carry_events[name] == 0]
     for name in REQUIRED_EVENTS:
         print(f"{name:22s} {model.events[name]}")
+    for name in CARRY_EVENTS:
+        print(f"{name:22s} {carry_events[name]}")
     if missing:
         print("gen_cases: vectors miss " + ", ".join(missing), file=sys.stderr)
         return 1
 
     os.makedirs(folder, exist_ok=True)
-    with open(os.path.join(folder, "numerics.hex"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    for name, lines in (("numerics.hex", corner_lines), ("carry.hex", carry_lines)):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
     return 0
 
 

@@ -11,7 +11,9 @@ tile_place_3,2026-12-20,ce2aa98,dfc_tile,place,5.7,0.0,-9.3,,,1354.9,9876
 tile_cts_4,2026-12-20,ce2aa98,dfc_tile,cts,1.9,0.0,9.8,,,1478.1,10742
 tile_place_4,2026-12-20,ce2aa98,dfc_tile,place,3.5,0.0,-10.0,,,1347.6,9811
 tile_cts_5,2026-12-20,ce2aa98,dfc_tile,cts,0.3,0.0,9.7,,,1466.5,10650
-core_place_2,2026-12-20,uncommitted,dfc_core,place,-257,-31161,,0,,8283,44919
+core_place_2,2026-12-20,ce2aa98+,dfc_core,place,-257,-31161,,0,,8283,44919
 tile_final_1,2026-12-20,ce2aa98,dfc_tile,final,4.6,0.0,9.0,0,0,1467.8,10668
-core_place_3,2026-12-20,uncommitted,dfc_core,global place (stopped),,,,,,,
+core_place_3,2026-12-20,02c8b4c+,dfc_core,global place (stopped),,,,,,,
 tile_final_2,2026-12-20,ce2aa98,dfc_tile,final,27.1,0.0,8.6,0,0,1472.0,10727
+core_place_4,2026-12-20,02c8b4c+,dfc_core,place,-158,-6995,,,,8375.5,45805
+core_place_5,2026-12-20,02c8b4c+,dfc_core,place,-6.5,-7.7,,0,,8379.2,45837

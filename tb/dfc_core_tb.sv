@@ -23,6 +23,8 @@ module dfc_core_tb;
   localparam int    DIAGNOSTIC_WORDS  = 4;
   localparam string NUMERICS_FILE     = "tests/cases/numerics.hex";
   localparam int    NUMERICS_SAMPLES  = 8;
+  localparam string CARRY_FILE        = "tests/cases/carry.hex";
+  localparam int    CARRY_SAMPLES     = 5;
   localparam int    NUMERICS_WORDS    = 16384 + NUMERICS_SAMPLES * 640 + NUMERICS_SAMPLES;
 
   // Release of each neighbour relative to the core after a region reset, in
@@ -966,27 +968,31 @@ module dfc_core_tb;
 
   logic [15:0] numerics [NUMERICS_WORDS];
 
-  task automatic run_numerics();
+  // A case file holds its own W, the samples and the model's results
+  task automatic run_case_file(input string name, input int count);
     slice_t weights;
     int     base;
+    int     first;
     bit     relu;
 
-    $readmemh(NUMERICS_FILE, numerics);
+    for (int n = 0; n < NUMERICS_WORDS; n++) numerics[n] = 16'd0;
+    $readmemh(name, numerics);
     for (int j = 0; j < LANES; j++)
       for (int i = 0; i < INPUTS; i++) weights[j][i] = numerics[256*j + i];
     load_weights(weights);
     file_results = 1;
 
-    for (int s = 0; s < NUMERICS_SAMPLES; s++) begin
+    first = samples_sent;
+    for (int s = 0; s < count; s++) begin
       base = 16384 + 640 * s;
-      for (int i = 0; i < INPUTS; i++) sample_x[samples_sent + s][i] = numerics[base + i];
-      for (int j = 0; j < INPUTS; j++) sample_dy[samples_sent + s][j] = (j < LANES) ? numerics[base + 256 + j] : 16'd0;
-      for (int l = 0; l < LANES; l++) file_y[samples_sent + s][l] = numerics[base + 320 + l];
-      for (int i = 0; i < INPUTS; i++) file_dx[samples_sent + s][i] = numerics[base + 384 + i];
+      for (int i = 0; i < INPUTS; i++) sample_x[first + s][i] = numerics[base + i];
+      for (int j = 0; j < INPUTS; j++) sample_dy[first + s][j] = (j < LANES) ? numerics[base + 256 + j] : 16'd0;
+      for (int l = 0; l < LANES; l++) file_y[first + s][l] = numerics[base + 320 + l];
+      for (int i = 0; i < INPUTS; i++) file_dx[first + s][i] = numerics[base + 384 + i];
     end
 
-    for (int s = 0; s < NUMERICS_SAMPLES; s++) begin
-      relu = numerics[16384 + 640 * NUMERICS_SAMPLES + s][0];
+    for (int s = 0; s < count; s++) begin
+      relu = numerics[16384 + 640 * count + s][0];
       if (relu != relu_enable) begin
         wait_results(STALL_CYCLES);
         set_control(1, 0, relu);
@@ -994,6 +1000,12 @@ module dfc_core_tb;
       send_sample();
     end
     wait_results(STALL_CYCLES);
+  endtask
+
+  // The corner file, then the rounding carries on a slice of ones
+  task automatic run_numerics();
+    run_case_file(NUMERICS_FILE, NUMERICS_SAMPLES);
+    run_case_file(CARRY_FILE, CARRY_SAMPLES);
   endtask
 
   task automatic run_apb();
@@ -1170,6 +1182,64 @@ module dfc_core_tb;
     expect_register(REG_FWD_DONE, 32'd3, 32'hFFFF_FFFF);
   endtask
 
+  task automatic run_stress();
+    logic [31:0] status;
+    bit          error;
+    int          logged;
+
+    // Gradient buffer full: pushes stalled, so both banks stay busy and the
+    // next two gradient vectors pile up in the 48-entry receive buffer.
+    set_control(1, 1, 1);
+    u_update_engine.ready_percent = 0;
+    start_traffic(4);
+    while (gradients_sent < samples_sent) @(posedge clk);
+    for (int n = 0; n < 3000 && !(u_east_source.credits == 0 && u_east_source.pending() > 0); n++) @(posedge clk);
+    wait_cycles(200);
+    if (u_east_source.credits != 0 || u_east_source.pending() == 0) fail("grad_in buffer never filled with pushes stalled");
+    apb_read(REG_STATUS, status, error);
+    if (error || status[6:5] != 2'b11) fail($sformatf("STATUS %h with pushes stalled, expected both gradient banks in use", status));
+    u_update_engine.ready_percent = 100;
+    wait_results(STALL_CYCLES);
+
+    // A transposed word completes while one backward wave runs and before the
+    // next sample's gradient vector is complete, so the next wave must use it.
+    set_control(1, 0, 1);
+    for (int pass = 0; pass < 6; pass++) begin
+      int lead;
+      lead               = 4 + 5 * pass;
+      withhold_gradients = 1;
+      start_traffic(2);
+      while (forward_done < samples_sent) @(posedge clk);
+      withhold_gradients = 0;
+      while (gradients_sent < samples_sent) @(posedge clk);
+      while (u_east_source.pending() > lead) @(posedge clk);
+      logged = log_size(1'b1);
+      u_update_engine.push_word(1'b1, pass % 4, 64 * (pass % 4) + 7, random_word());
+      while (log_size(1'b1) == logged) @(posedge clk);
+      if (u_east_source.pending() == 0) fail($sformatf("update word with lead %0d completed after the gradients", lead));
+      wait_results(STALL_CYCLES);
+    end
+
+    // Region resets while results leave the lanes and the collector, each
+    // followed by a clean sample.
+    for (int offset = 0; offset < 40; offset += 13) begin
+      start_traffic(1);
+      while (forward_count == 0) @(posedge clk);
+      wait_cycles(offset);
+      region_reset(60);
+      wait_cycles(30);
+      start_traffic(1);
+      wait_results(STALL_CYCLES);
+    end
+    start_traffic(2);
+    while (backward_count == 0) @(posedge clk);
+    wait_cycles(40);
+    region_reset(60);
+    wait_cycles(30);
+    start_traffic(2);
+    wait_results(STALL_CYCLES);
+  endtask
+
   task automatic run_reset_pclk();
     logic [31:0] data;
     bit          error, completed;
@@ -1270,6 +1340,7 @@ module dfc_core_tb;
         "update":       run_update();
         "reset_clk":    run_reset_clk();
         "reset_pclk":   run_reset_pclk();
+        "stress":       run_stress();
         "apb":          run_apb();
         default:        fail($sformatf("unknown run %s", test));
       endcase
