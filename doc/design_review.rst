@@ -33,9 +33,10 @@ The findings are listed below with the test or run that covers each.
        enables, so the tiles load nothing at c+3. All stages from the issue
        register to the ring freeze on the same edge, and the weight macros read
        their held address again before release.
-     - ``backpressure`` run (credits withheld mid-wave, tile clock edges after
-       the credit change counted, results compared bit for bit), SVA assertion
-       of the three-cycle hold rule, Murphi pipeline model
+     - ``backpressure`` run (credits withheld mid-wave, results compared bit
+       for bit), during which the SVA assertions in ``dfc_core`` check that the
+       tile inputs load nothing three edges after the credit change, Murphi
+       pipeline model
    * - R2
      - The last product of a wave enters the ring at t and the next eight issue
        slots are empty, as at the end of each wave and throughout the idle and
@@ -130,7 +131,10 @@ The findings are listed below with the test or run that covers each.
      - ``rst`` asserts and releases synchronously, through two plain flops after
        the reset synchronizer. The SRAM enables and write enables are gated by
        ``rst``.
-     - four-state reset simulation, ``reset_clk`` and ``reset_pclk`` runs
+     - ``reset_clk`` and ``reset_pclk`` runs; the sign-off crossings check
+       of the raw resets (configured for the top, not yet run on its final
+       netlist); the four-state reset simulation is planned and not yet
+       written
    * - S2
      - A reset of ``clk`` alone during update traffic loses a completed word
        that waits for its copy, or splits a word after its half-0 beat, so that

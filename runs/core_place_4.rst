@@ -5,10 +5,9 @@ core_place_4: placement with the tile's views
 1 Purpose
 =========
 
-This run gives the placed database of ``dfc_core`` that the early sign-off
-reads, with the tile flow's views, placement driven by timing alone
-(``core_place_3``) and the RTL after the timing changes asked for in
-``core_place_2``. A second pass (``core_place_5`` in the table) changed only
+This run placed ``dfc_core`` with the tile flow's views, placement driven by
+timing alone (``core_place_3``) and the RTL after the timing changes asked for
+in ``core_place_2``. A second pass (``core_place_5`` in the table) changed only
 the ends of the tile column scan chains.
 
 2 Command
@@ -17,9 +16,8 @@ the ends of the tile column scan chains.
 ``make core-place`` with the default tile views and the repository's SDC. The
 second pass ran the placement stage alone (``do-place`` of ORFS with
 ``SKIP_REPORT_METRICS=1``) on the same floorplan after the change to
-``flow/core/scan.tcl``. The placed database is
-``build/dfc_core/placed/3_place.odb``, its picture
-``build/dfc_core/dfc_core_place.png``.
+``flow/core/scan.tcl``. Its placed database is kept as
+``build/dfc_core/placed_5/3_place.odb``.
 
 3 Tool lines
 ============
@@ -55,7 +53,7 @@ adjustment 0.25, the M7 fabric stripes)::
     [INFO GRT-0018] Total wirelength: 1061103 um
 
 Early sign-off of the second pass
-(``signoff run signoff/dfc_core.toml --early build/dfc_core/placed/3_place.odb``),
+(``signoff run signoff/dfc_core.toml --early build/dfc_core/placed_5/3_place.odb``),
 the same as for the first::
 
     PASS  lock         2 of 2 items passed, 0 s
