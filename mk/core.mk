@@ -148,14 +148,14 @@ core-check: $(CORE_CHECK_DB)
 	$(CORE_ORFS) vars > /dev/null
 	$(call CORE_CHECK,$(CORE_CHECK_DB))
 
-# The check must fail on a database that breaks one expectation: an east
-# tile turned back to R0, so that its inputs face away from the spine.
+# The check must fail on a database that breaks one expectation: a tile
+# channel opened past its limit.
 core-check-fault: $(CORE_CHECK_DB)
 	$(CORE_ORFS) vars > /dev/null
 	@mkdir -p $(CORE_BUILD)/faults
-	echo 'read_db $(CORE_CHECK_DB); [[ord::get_db_block] findInst u_tile_8] setOrient R0; write_db $(CORE_BUILD)/faults/tile_orientation.odb' \
-	  | openroad -exit -no_init
-	if $(call CORE_CHECK,$(CORE_BUILD)/faults/tile_orientation.odb); then \
+	env FAULT_DB=$(CORE_CHECK_DB) FAULT_OUT=$(CORE_BUILD)/faults/tile_channel.odb \
+	  openroad -exit -no_init $(REPO_DIR)/tests/faults/core_tile_channel.tcl
+	if $(call CORE_CHECK,$(CORE_BUILD)/faults/tile_channel.odb); then \
 	  echo "floorplan check passed a faulty database"; exit 1; \
 	else \
 	  echo "floorplan check failed the faulty database, as it must"; \

@@ -77,9 +77,10 @@ Starting utilization                54.0%           53.8%
 5 Not checked
 =============
 
-Hold, the clock tree and routing were not run. The floorplan check passes 197
-items and fails on the same faults of the check script as in ``core_place_4``
-(its reserved-layer block stops; chains through tiles alone have no clock; two
-chains end on flops that also drive functional outputs). The outline rounds
-up to whole row pairs and to four sites, which gives 53.8% here, within the
-check's half point.
+Hold, the clock tree and routing were not run. The floorplan check first
+stopped on faults of the check script itself (a reserved-layer block, chains
+through tiles alone, chain ends behind a port buffer); after those were
+mended, ``make core-check`` passes all 233 items on this database, and
+``make core-check-fault`` fails on a tile channel widened to 14.99 um, as it
+must. The outline rounds up to whole row pairs and to four sites, which gives
+53.8% here, within the check's half point.

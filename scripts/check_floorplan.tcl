@@ -140,6 +140,59 @@ foreach inst $macros {
   verdict [expr {[$inst getOrient] in $allowed}] "$name orientation [$inst getOrient] (allowed: $allowed)"
 }
 
+# plain channels between hardened blocks
+if {[info exists expect(channel_blocks)]} {
+  set blocks [lmap inst $macros {expr {[[$inst getMaster] getName] in $expect(channel_blocks) ? $inst : [continue]}}]
+  set channels {}
+  foreach first $blocks {
+    foreach second $blocks {
+      if {[string compare [$first getName] [$second getName]] >= 0} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      set overlap_x [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+      set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+      if {$overlap_y > 0} {
+        set gap [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+        set between [list [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}] \
+                          [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}]]
+      } elseif {$overlap_x > 0} {
+        set gap [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+        set between [list [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}] \
+                          [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}]]
+      } else {
+        continue
+      }
+
+      # A gap that holds another macro is no plain channel.
+      lassign $between x1 y1 x2 y2
+      set plain 1
+      foreach other $macros {
+        set box [$other getBBox]
+        if {$other ne $first && $other ne $second
+            && [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          set plain 0
+          break
+        }
+      }
+      if {$plain} {
+        lappend channels [list [microns $gap] "[$first getName]/[$second getName]"]
+      }
+    }
+  }
+  if {[llength $channels] == 0} {
+    verdict 0 "channels between blocks (none found among $expect(channel_blocks))"
+  } else {
+    set channels [lsort -real -index 0 $channels]
+    lassign [lindex $channels 0] narrowest
+    lassign [lindex $channels end] widest pair
+    verdict [expr {$narrowest >= 0 && $widest <= $expect(channel_max_um)}] \
+      [format "%d channels between blocks, %.2f to %.2f um (at most %s, widest %s)" \
+         [llength $channels] $narrowest $widest $expect(channel_max_um) $pair]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -212,6 +265,43 @@ proc scan_loads {net} {
   return $found
 }
 
+# Each scan_out port traced back through its port buffer to the flop or
+# block pin that drives it. The last flop of a chain can also drive a
+# functional output, so the chain's end is found from the port side.
+proc scan_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return "[$inst getName] [[$driver getMTerm] getName]"
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set net [[lindex $inputs 0] getNet]
+    if {[llength $inputs] != 1 || $net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set scan_ends [dict create]
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out\[*\]} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    dict lappend scan_ends [scan_source [$bterm getNet]] [$bterm getName]
+  }
+}
+
 set on_chain [dict create]
 set stitched 0
 foreach bterm [$block getBTerms] {
@@ -229,9 +319,10 @@ foreach bterm [$block getBTerms] {
   set broken ""
   while {1} {
     set loads [lmap load [scan_loads $net] {expr {[lindex $load 0] ne "port" ? $load : [continue]}}]
-    set ports [lmap load [scan_loads $net] {expr {[lindex $load 0] eq "port" ? [[lindex $load 1] getName] : [continue]}}]
     if {[llength $loads] == 0} {
-      set end [lindex $ports 0]
+      if {[dict exists $scan_ends $last]} {
+        set end [dict get $scan_ends $last]
+      }
       break
     }
     if {[llength $loads] > 1} {
@@ -245,7 +336,15 @@ foreach bterm [$block getBTerms] {
       set pin [regsub {^scan_in} [[$term getMTerm] getName] scan_out]
       set out [$inst findITerm $pin]
       incr length $expect(block_chain_length)
-      set net [$out getNet]
+      set last "[$inst getName] $pin"
+      set net  [$out getNet]
+
+      # A block's chains shift on the clock at its clock pins.
+      foreach clock_term [$inst getITerms] {
+        if {[[$clock_term getMTerm] getSigType] eq "CLOCK"} {
+          dict set clocks [clock_port $clock_term] 1
+        }
+      }
     } else {
       if {[dict exists $on_chain [$inst getName]]} {
         set broken "meets [$inst getName] twice"
@@ -266,7 +365,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   incr stitched
-  verdict [expr {$broken eq "" && $end eq "scan_out\[$bit\]"}] "chain $bit ends on scan_out\[$bit\] (ends on '$end' $broken)"
+  verdict [expr {$broken eq "" && [llength $end] == 1 && [lindex $end 0] eq "scan_out\[$bit\]"}] \
+    "chain $bit ends on scan_out\[$bit\] (ends on '[join $end {, }]' $broken)"
   verdict [expr {$length <= $expect(scan_max_length)}] "chain $bit has $length flops (at most $expect(scan_max_length))"
   verdict [expr {[dict size $clocks] == 1 && [lindex [dict keys $clocks] 0] ne ""}] "chain $bit on one clock ([dict keys $clocks])"
   verdict [expr {![matches $last $expect(scan_never_last)]}] "chain $bit does not end on a synchronizer first stage ($last)"
@@ -313,7 +413,7 @@ foreach {layer fraction} $expect(reserved_layers) {
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] eq $layer} {
-      set blocked [expr {$blocked + [microns [$box dx]] * [microns [$box dy]]}]
+      set blocked [expr {$blocked + [microns [$box getDX]] * [microns [$box getDY]]}]
     }
   }
   set share [expr {$blocked / $core_area}]

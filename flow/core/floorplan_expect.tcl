@@ -40,6 +40,10 @@ set expect(macro_orientations) {
   {*\[[23]?\]*}    MY
 }
 
+# Tile channels hold no macro, so only tiles take part.
+set expect(channel_blocks) dfc_tile
+set expect(channel_max_um) 12
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
