@@ -56,6 +56,31 @@ early-core: ci-core-synth
 
 .PHONY: ci all
 
-ci: model-test function tile-place tile-check tile-check-fault early
+ci: model-test function tile-place tile-check tile-check-fault mix-tile mix-fault early
 
 all: tile-final core-place
+
+# ----------------------------------------------------------------------------
+# Clock-gating and Vt mix
+# ----------------------------------------------------------------------------
+
+MIX = env MIX_MIN_GATED_PCT=92 MIX_MAX_SLVT_PCT=32 MIX_DB=$(1) openroad -exit -no_init scripts/cell_mix.tcl
+
+.PHONY: mix-tile mix-core mix-fault
+
+mix-tile: tile-place
+	$(call MIX,build/dfc_tile/results/$(or $(MIX_STAGE),3_place).odb)
+
+mix-core:
+	$(call MIX,build/dfc_core/results/$(or $(MIX_STAGE),3_place).odb)
+
+# The check must fail on a tile whose flops take the clock around the gates.
+mix-fault: tile-place
+	@mkdir -p build/faults
+	env FAULT_DB=build/dfc_tile/results/3_place.odb FAULT_OUT=build/faults/bypass_clock_gates.odb \
+	  openroad -exit -no_init tests/faults/bypass_clock_gates.tcl > build/faults/bypass_clock_gates.log
+	if $(call MIX,build/faults/bypass_clock_gates.odb); then \
+	  echo "cell mix check passed a faulty database"; exit 1; \
+	else \
+	  echo "cell mix check failed the faulty database, as it must"; \
+	fi

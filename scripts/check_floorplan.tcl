@@ -57,6 +57,17 @@ if {$start eq "NULL"} {
     [format "starting utilization %.1f%% (target %s%%, margin %s)" \
        $start_utilization $expect(utilization) $expect(utilization_margin)]
 }
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+if {[info exists expect(outline_ratio)]} {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  verdict [expr {abs($ratio / $expect(outline_ratio) - 1.0) <= 0.001}] \
+    [format "outline %.3f x %.3f um, ratio %.4f (expected %s within 0.1%%)" \
+       [microns [$die dx]] [microns [$die dy]] $ratio $expect(outline_ratio)]
+}
+
 set setting $expect(utilization_setting)
 verdict [expr {[info exists ::env($setting)] && $::env($setting) == $expect(utilization)}] \
   "flow setting $setting is $expect(utilization)"

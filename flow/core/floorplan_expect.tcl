@@ -11,6 +11,7 @@
 set expect(utilization)         54
 set expect(utilization_margin)  0.5
 set expect(utilization_setting) TOP_UTILIZATION
+set expect(outline_ratio)       1.2
 
 # ----------------------------------------------------------------------------
 # Pins

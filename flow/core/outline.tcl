@@ -49,9 +49,11 @@ set row_height 0.27
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {max(sqrt($core_area / $aspect_ratio), 4 * $sram_height)}]
 set core_height [expr {ceil($core_height / ($row_height * 2)) * $row_height * 2}]
-set core_width  [expr {ceil($core_height * $aspect_ratio / ($site_width * 4)) * $site_width * 4}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+
+# The outline is the die, so the die takes the ratio and the core the rest.
+set core_width  [expr {round(($die_height * $aspect_ratio - 2 * $core_margin) / ($site_width * 4)) * $site_width * 4}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_margin $core_margin \
