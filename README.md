@@ -18,11 +18,64 @@ table below gives the state of each target; the open items are listed in
 
 ## Targets against measured results
 
-LAYOUT_TABLE
+The targets of the specification and the figures measured so far are listed
+below. Each figure names the run that made it; the records are in `runs/`.
+
+| Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +26.2 ps after routing, sign-off run `lead_tile_full2` on tile_final_2 | -15.3 ps after placement, ideal clocks (core_place_6); not routed |
+| Hold at FF | slack >= 0 | +9.3 ps (`lead_tile_full2`) | not judged before the clock tree |
+| APB clock, asynchronous | 5 ns | none in the tile | constrained; crossings not yet judged on a top netlist |
+| Modes | func, shift with full scan | both timed; shift setup +4.59 ns, hold +9.3 ps (`lead_tile_full2`) | both constrained (`--early`, CI); 41 chains stitched, longest 1,832 flops (core_place_6) |
+| Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
+| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes (`make core-check`, core_place_6) |
+| Outline | 1.2:1 | square tile | die 412.776 x 344.52 um is 1.198:1 in core_place_6; the outline script now gives the die the ratio (rerun pending) |
+| Starting utilization | 54% top, 58% tile | 57.8% (tile-check) | 53.8% (core_place_6) |
+| Channels between tiles | at most 12 um | | 5.99 to 9.99 um (core-check) |
+| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes) | M7 blocked over 33.8% of the core; not routed |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.40% (`lead_tile_full2`) | not analysed |
+| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | not measured | not measured |
+| Clock gating | >= 92% of flops | 99.7% (`make mix-tile`, routed tile) | 97.0% (`scripts/cell_mix.tcl`, core_place_6) |
+| SLVT share | <= 32% of cells | 21.6% (routed tile_final_2) | 3.4% (core_place_6) |
+| Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (CI run of commit 2221ac5) | |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (`lead_tile_full2`) | no GDS yet |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% | 30/30 and 18/20 (CI run of 2221ac5); lines 99.6%, branches 98.7% (`lead_core_mut` at 02c8b4c) |
+
+The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
+41,524 in the top: tile_synth_1, core_synth_1), against the specification's
+estimate of about 370,000. Five lanes a tile would come nearer, but the fifth
+lane adds cells and a macro without adding throughput, so the design keeps
+four (specification, section 11, and the design review).
 
 ## Open
 
-OPEN_LIST
+Each miss stands in `signoff/pending` with its figure. In short:
+
+- The top is placed, not routed. Its clock tree (with the SRAM clock pins on
+  the register tree), routing, GDS and whole sign-off come next, and with them
+  its hold, IR drop, power at the three loads, flat timing across the
+  hierarchy and the hand-off views of the core.
+- The top's placement (core_place_6) misses by 15.3 ps at SS on the update
+  push data path; repair after the clock tree is expected to recover it.
+- The die of core_place_6 is 1.198:1. The outline script now gives the ratio
+  to the die; the top has not been placed again on it.
+- The project's scan shift simulation and four-state reset simulation are not
+  written yet. The four-state run in Icarus does not elaborate the RTL's
+  generate-indexed selects, so it is planned on the gate netlist.
+- The Murphi link model is complete only at two stash slots. At four slots,
+  the smallest size at which the deadlock case of the design review can arise,
+  the search did not finish within five minutes (doc/protocol_model.rst).
+- The credit start has no margin when a link partner leaves reset the full 16
+  cycles before the core (doc/verification.rst); the testbench passes at that
+  edge.
+- `upd_out_ready` reaches two register enables without an input register,
+  because a registered ready would break the valid/ready rule with registered
+  outputs (doc/links.rst).
+- Surviving mutants whose effect cannot reach the ports are listed with their
+  reasons in doc/verification.rst. Coverage is not yet part of CI, and the RTL
+  is not frozen.
+- The tile's `test_mode` input is declared for the scan interface and not read
+  (allowed in its sign-off configuration with that reason).
 
 ## Layout of the repository
 
