@@ -18,4 +18,4 @@ tile_final_2,2026-12-20,ce2aa98,dfc_tile,final,27.1,0.0,8.6,0,0,1472.0,10727
 core_place_4,2026-12-20,02c8b4c+,dfc_core,place,-158,-6995,,,,8375.5,45805
 core_place_5,2026-12-20,02c8b4c+,dfc_core,place,-6.5,-7.7,,0,,8379.2,45837
 core_place_6,2026-12-20,4cfdc9c,dfc_core,place,-15.3,-20.6,,0,,8385.6,45931
-core_place_7,2026-12-20,6624e87,dfc_core,place,-8.4,-8.4,,0,,8373.9,45867
+core_place_7,2026-12-20,6624e87,dfc_core,place,-8.4,-8.4,,,,8373.9,45867
