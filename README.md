@@ -69,6 +69,10 @@ Each miss stands in `signoff/pending` with its figure. In short:
 - `upd_out_ready` reaches two register enables without an input register,
   because a registered ready would break the valid/ready rule with registered
   outputs (doc/links.rst).
+- `make signoff`, which is to rebuild every level from a clean checkout to
+  GDS and run the sign-off command and the project's scripts, is not written
+  yet. The tile is built with `make tile-final tile-views` and signed off with
+  `signoff run signoff/dfc_tile.toml`.
 - Surviving mutants whose effect cannot reach the ports are listed with their
   reasons in doc/verification.rst. Coverage is not yet part of CI, and the RTL
   is not frozen.
@@ -105,8 +109,10 @@ Debian package `rumur`.
 This runs the reference model's self-test; `signoff run --only
 lock,design,bench,mutants` at both levels; the tile's flow through global
 placement; the floorplan and scan check on the placed tile, and once on a
-deliberately broken database that it must fail; and `signoff run --early` on
-the placed tile and on the top's synthesized netlist. `.ci/run` calls it.
+deliberately broken database that it must fail; the clock-gating and SLVT
+check on the placed tile and on a broken copy; and `signoff run --early` on
+the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
+run from a clean clone took 29 minutes on this machine.
 
 ## Other targets
 
@@ -119,3 +125,5 @@ the placed tile and on the top's synthesized netlist. `.ci/run` calls it.
 | `make tile-views` | the tile's LEF and Liberty at SS, TT and FF, each written with one corner loaded |
 | `make core-place` | the top through placement, with the tile's views |
 | `make core-picture` | the top's layout picture |
+| `make tile-check`, `make core-check` | the floorplan and scan check on the placed tile or top; `tile-check-fault` and `core-check-fault` show it failing on a broken database |
+| `make mix-tile`, `make mix-core` | the clock-gating and SLVT shares of a database; `mix-fault` shows the check failing |
