@@ -20,3 +20,4 @@ core_place_5,2026-12-20,02c8b4c+,dfc_core,place,-6.5,-7.7,,0,,8379.2,45837
 core_place_6,2026-12-20,4cfdc9c,dfc_core,place,-15.3,-20.6,,0,,8385.6,45931
 core_place_7,2026-12-20,6624e87,dfc_core,place,-8.4,-8.4,,,,8373.9,45867
 tile_signoff_1,2026-12-20,4cfdc9c,dfc_tile,signoff,26.2,0.0,9.3,0,0,1472.0,10727
+tile_signoff_2,2026-12-20,09c04c0,dfc_tile,signoff,18.6,0.0,5.7,0,0,1490.7,10875

@@ -1,0 +1,21 @@
+name,figure,value
+dfc_tile,bench_cycles,21948
+dfc_tile,bench_half_rate_end_ns,15153
+dfc_tile,bench_half_rate_start_ns,9265
+dfc_tile,bench_idle_end_ns,9969
+dfc_tile,bench_idle_start_ns,7302
+dfc_tile,bench_sample_cycles,552
+dfc_tile,bench_sustained_end_ns,17519
+dfc_tile,bench_sustained_start_ns,10158
+dfc_tile,cell_area_um2,1490.66
+dfc_tile,core_area_um2,2412.09
+dfc_tile,die_area_um2,2628.92
+dfc_tile,excepted_endpoints,0
+dfc_tile,exceptions,4
+dfc_tile,hold_slack_ns,0.005714
+dfc_tile,period_ns,0.889
+dfc_tile,power_mw,5.46742
+dfc_tile,setup_slack_ns,0.01861
+dfc_tile,synth_cells,10395
+dfc_tile,timed_endpoints,5378
+dfc_tile,wire_length_um,37421.8

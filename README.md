@@ -12,9 +12,10 @@ the APB registers and twelve SRAM macros.
 
 ![Routed tile](runs/dfc_tile_final.png)
 
-The design is **not signed off**. The tile is routed; the top is placed. The
-table below gives the state of each target; the open items are listed in
-`signoff/pending` and under "Open" below.
+The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
+tile_signoff_2 at commit 09c04c0); the top is placed at 889 ps and not yet
+routed. The table below gives the state of each target; the open items are
+listed in `signoff/pending` and under "Open" below.
 
 ## Targets against measured results
 
@@ -23,23 +24,23 @@ below. Each figure names the run that made it; the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +26.2 ps after routing, sign-off run `lead_tile_full2` on tile_final_2 | -8.4 ps after placement, ideal clocks, on one scan output; register paths +14.3 ps (core_place_7); not routed |
-| Hold at FF | slack >= 0 | +9.3 ps (`lead_tile_full2`) | not judged before the clock tree |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_2) | -8.4 ps after placement, ideal clocks, on one scan output; register paths +14.3 ps (core_place_7); not routed |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_2) | not judged before the clock tree |
 | APB clock, asynchronous | 5 ns | none in the tile | constrained; crossings not yet judged on a top netlist |
-| Modes | func, shift with full scan | both timed; shift setup +4.59 ns, hold +9.3 ps (`lead_tile_full2`) | both constrained (`--early`, CI); 41 chains stitched, longest 1,832 flops (core_place_7) |
+| Modes | func, shift with full scan | both timed; shift setup +4.59 ns, hold +5.7 ps (tile_signoff_2); 8 chains of 163 or 164 flops | both constrained (`--early`, CI); 41 chains stitched, longest 1,832 flops (core_place_7) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
 | Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes (`make core-check`, core_place_7) |
 | Outline | 1.2:1 | square tile | die 413.424 x 344.52 um, 1.200:1 (core_place_7) |
 | Starting utilization | 54% top, 58% tile | 57.8% (tile-check) | 53.7% (core_place_7) |
 | Channels between tiles | at most 12 um | | 5.99 to 10.04 um (floorplan check, core_place_7) |
 | Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes) | M7 blocked over 33.9% of the core (core_place_7); not routed |
-| Static IR drop | 3% in all (1% tile, 2% top) | 0.40% (`lead_tile_full2`) | not analysed |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.67% (tile_signoff_2) | not analysed |
 | Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | not measured | not measured |
-| Clock gating | >= 92% of flops | 99.7% (`make mix-tile`, routed tile) | 97.0% (`scripts/cell_mix.tcl`, core_place_7) |
+| Clock gating | >= 92% of flops | 99.7% (`scripts/cell_mix.tcl`, routed tile_final_2) | 97.0% (`scripts/cell_mix.tcl`, core_place_7) |
 | SLVT share | <= 32% of cells | 21.6% (routed tile_final_2) | 3.4% (core_place_7) |
 | Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (CI run of commit 2221ac5) | |
-| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (`lead_tile_full2`) | no GDS yet |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% | 30/30 and 18/20 (CI run of 2221ac5); lines 99.6%, branches 98.7% (`lead_core_mut` at 02c8b4c) |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_2) | no GDS yet |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (tile_signoff_2) | 30/30 and 18/20 (CI run of 2221ac5); lines 99.6%, branches 98.7% (`lead_core_mut` at 02c8b4c) |
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
 41,524 in the top: tile_synth_1, core_synth_1), against the specification's
