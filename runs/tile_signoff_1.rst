@@ -6,7 +6,7 @@ tile_signoff_1: first whole tile sign-off
 ======
 
 ``signoff run signoff/dfc_tile.toml`` ran twice on the routed tile. The first
-run (``lead_tile_full``, on tile_final_1) stopped on the configuration: the
+run (``tile_full_1``, on tile_final_1) stopped on the configuration: the
 bench, power, IR drop, gate simulation and mutants did not build, because the
 top's bench needs the SRAM macros named at the tile level too; ``sdc`` found no
 port budgets, drivers or loads for the tile's ports; ``structure`` found the
@@ -14,7 +14,7 @@ unread ``test_mode``; and ``electrical`` found the scan outputs driven straight
 from the last flop of each chain. The configuration now names both SRAMs,
 gives the tile's port budgets as the specification derives them, and allows
 ``test_mode`` with its reason, and the stitch script buffers every scan port.
-The second run (``lead_tile_full2``, on tile_final_2) read the fixed flow.
+The second run (``tile_full_2``, on tile_final_2) read the fixed flow.
 
 2 Tool lines
 ============
@@ -47,7 +47,7 @@ Second run, every check but the record::
 The figures of the second run are listed below.
 
 ================================  ==================
-Figure                            lead_tile_full2
+Figure                            tile_full_2
 ================================  ==================
 Setup slack, func, SS             +26.2 ps
 Hold slack, func, FF              +9.3 ps

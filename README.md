@@ -40,7 +40,7 @@ below. Each figure names the run that made it; the records are in `runs/`.
 | SLVT share | <= 32% of cells | 21.6% (routed tile_final_2) | 3.4% (core_place_7) |
 | Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (CI run of commit 2221ac5) | |
 | DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_2) | no GDS yet |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (tile_signoff_2) | 30/30 and 18/20 (CI run of 2221ac5); lines 99.6%, branches 98.7% (`lead_core_mut` at 02c8b4c) |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (tile_signoff_2) | 30/30 and 18/20 (CI run of 2221ac5); lines 99.6%, branches 98.7% (function check of commit 02c8b4c) |
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
 41,524 in the top: tile_synth_1, core_synth_1), against the specification's
