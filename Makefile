@@ -58,7 +58,24 @@ early-core: ci-core-synth
 
 ci: model-test function tile-place tile-check tile-check-fault mix-tile mix-fault early
 
-all: tile-final core-place
+# The top reads the routed tile's views, so the levels are built in order.
+all:
+	$(MAKE) tile-final
+	$(MAKE) tile-views
+	$(MAKE) core-place
+	$(MAKE) pictures
+
+# ----------------------------------------------------------------------------
+# Layout pictures for runs/
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures:
+	PICTURE_GDS=build/dfc_tile/results/6_final.gds PICTURE_PNG=runs/dfc_tile_final.png \
+	  klayout -zz -r scripts/layout_picture.py
+	$(MAKE) core-picture
+	cp build/dfc_core/dfc_core.png runs/dfc_core_place.png
 
 # ----------------------------------------------------------------------------
 # Clock-gating and Vt mix

@@ -20,7 +20,9 @@ listed in `signoff/pending` and under "Open" below.
 ## Targets against measured results
 
 The targets of the specification and the figures measured so far are listed
-below. Each figure names the run that made it; the records are in `runs/`.
+below. Each figure names the run that made it; `runs/table.csv` gives each
+run's commit (tile_signoff_2 at 09c04c0, core_place_7 at 6624e87) and the
+records are in `runs/`. `make all` rebuilds both levels and the pictures.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
