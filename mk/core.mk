@@ -37,7 +37,7 @@ CORE_ORFS_VARS := DESIGN_CONFIG=$(CORE_FLOW)/config.mk \
                   DONT_USE_CELLS='$(DONT_USE_ON_COMMAND_LINE)'
 
 CORE_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(CORE_ORFS_VARS)
-CORE_ORFS_KEY := $(subst ',,$(CORE_ORFS_VARS))
+CORE_ORFS_KEY := $(subst $(REPO_DIR),.,$(subst ',,$(CORE_ORFS_VARS)))
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -56,8 +56,10 @@ CORE_FLOORPLAN_INPUTS := $(CORE_FLOW)/outline.tcl $(CORE_FLOW)/macros.tcl $(CORE
                          $(CORE_COMMON)/scan_swap.tcl $(CORE_SETTINGS) \
                          $(CORE_TILE_VIEWS)/dfc_tile.lef $(CORE_TILE_VIEWS)/dfc_tile_FF.lib
 CORE_PLACE_INPUTS     := $(CORE_FLOW)/pins.tcl $(CORE_FLOW)/scan.tcl $(CORE_COMMON)/scan_stitch.tcl \
+                         $(CORE_FLOW)/resize.tcl \
                          $(CORE_SETTINGS)
-CORE_CTS_INPUTS       := $(CORE_COMMON)/post_cts.tcl $(CORE_SETTINGS)
+CORE_CTS_INPUTS       := $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/post_cts.tcl \
+                         $(CORE_COMMON)/clock_gates.tcl $(CORE_COMMON)/post_cts.tcl $(CORE_SETTINGS)
 CORE_ROUTE_INPUTS     := $(CORE_SETTINGS)
 
 # A stage's fingerprint is rewritten only when the content of its inputs or
@@ -108,6 +110,45 @@ $(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
 	$(CORE_ORFS) do-finish do-gds
 
 # ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Hand-off views of the routed top, one session a corner. The SRAMs have a
+# typical view only, which serves every corner.
+ASAP7_LIBS     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CORE_VIEWS     := $(CORE_BUILD)/views
+core_view_libs  = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                    $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+                  $(ASAP7_LIBS)/fakeram7_256x256.lib $(ASAP7_LIBS)/fakeram_256x64.lib \
+                  $(CORE_TILE_VIEWS)/dfc_tile_$(1).lib
+
+CORE_VIEW_ENV = DESIGN_NAME=dfc_core \
+                PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+                LAYER_PARASITICS_FILE=$(CORE_COMMON)/set_rc.tcl \
+                VIEWS_WITHOUT_DRIVER=1 \
+                VIEW_DB=$(CORE_RESULTS)/6_final.odb \
+                VIEW_SDC=$(CORE_SDC) \
+                VIEW_SPEF=$(CORE_RESULTS)/6_final.spef \
+                VIEW_CLOCK_TREE_BUILT=1 \
+                VIEW_DIR=$(CORE_VIEWS)
+
+.PHONY: core-views
+
+core-views: $(CORE_VIEWS)/dfc_core.lef
+
+core_view = env $(CORE_VIEW_ENV) VIEW_CORNER=$(1) VIEW_ABSTRACT=$(2) VIEW_LIBS="$(call core_view_libs,$(1))" \
+              openroad -exit -no_init -threads $(CORE_CORES) $(CORE_COMMON)/write_views.tcl \
+              > $(CORE_BUILD)/logs/views_$(1).log
+
+$(CORE_VIEWS)/dfc_core.lef: $(CORE_RESULTS)/6_final.gds $(CORE_COMMON)/write_views.tcl
+	@mkdir -p $(CORE_VIEWS)
+	$(call core_view,SS,1)
+	$(call core_view,TT,0)
+	$(call core_view,FF,0)
+	cp $(CORE_RESULTS)/6_final.spef $(CORE_VIEWS)/dfc_core.spef
+	cp $(CORE_RESULTS)/6_final.gds $(CORE_VIEWS)/dfc_core.gds
+
+# ----------------------------------------------------------------------------
 # Picture and bumps
 # ----------------------------------------------------------------------------
 
@@ -130,7 +171,7 @@ core-picture:
 
 # Wafer bump feed points on the M9 straps, for the sign-off power sources
 core-bumps: $(CORE_RESULTS)/2_floorplan.odb
-	BUMP_DB=$< BUMP_LIST=$(CORE_BUILD)/power_sources.toml openroad -exit -no_init $(CORE_FLOW)/bumps.tcl
+	BUMP_DB=$< BUMP_LIST=$(REPO_DIR)/signoff/dfc_core.bumps.toml openroad -exit -no_init $(CORE_FLOW)/bumps.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

@@ -3,12 +3,17 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/dfc_core.limits.toml"
+include = ["signoff/dfc_core.limits.toml", "signoff/dfc_core.bumps.toml"]
 design  = "design.json"
+
+# The final database by default; an earlier stage serves checks of the
+# netlist while the top is built (-D stage=3_place).
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/dfc_core/results/1_synth.v"
-odb   = "build/dfc_core/results/6_final.odb"
+odb   = "build/dfc_core/results/$stage.odb"
 gds   = "build/dfc_core/results/6_final.gds"
 
 # ----------------------------------------------------------------------------

@@ -110,6 +110,14 @@ set scan_controls_budget [expr {[info exists ::env(SCAN_CONTROLS_FREE)] ? 0 : 35
 set_input_delay {*}$core_outside -max $scan_controls_budget $scan_controls
 set_input_delay {*}$core_outside -min 0                     $scan_controls
 
+# In the flow the controls also reach the pclk flops, where the crossing bound
+# below would hold them to one clk period. They are static in the functional
+# mode and the shift mode times them at its own 10 ns period, so the flow
+# bounds them to half of that period and keeps their hold checks.
+if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
+  set_max_delay 5000 -from $scan_controls
+}
+
 # ----------------------------------------------------------------------------
 # pclk: APB (south) and its scan chain
 # ----------------------------------------------------------------------------

@@ -33,6 +33,12 @@ SRAM_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/dfc_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/dfc_tile_SS.lib
 
+# The tile's layout is merged into the top's GDS. The SRAMs are abstracts
+# without layout.
+TILE_GDS ?= $(REPO_DIR)/build/dfc_tile/results/6_final.gds
+export ADDITIONAL_GDS  = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
 # The SRAMs have a typical view only, used at both corners.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/dfc_tile_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/dfc_tile_FF.lib
@@ -71,6 +77,7 @@ export SCAN_NEVER_LAST = *u_to_pclk.stage* *u_to_clk.stage*
 
 export PRE_IO_PLACEMENT_TCL  = $(CORE_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(CORE_DIR)/scan.tcl
+export POST_RESIZE_TCL       = $(CORE_DIR)/resize.tcl
 
 # The top's own cells fill about a seventh of the area left by the macros, so
 # a low density spreads the link queues' mux trees, which the placer's
@@ -81,6 +88,13 @@ export PLACE_DENSITY = 0.45
 # while global routing of such a placement had no overflow at 14.8% of the
 # tracks, so placement is driven by timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(CORE_DIR)/cts.tcl
+export POST_CTS_TCL = $(CORE_DIR)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
 # Final report

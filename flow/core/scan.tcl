@@ -43,7 +43,7 @@ foreach x [lsort -integer [dict keys $columns]] {
     lassign [$tile_out getAvgXY] found pin_x pin_y
     $drive setLocation $pin_x $pin_y
     $drive setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block "scan_out_${bit}_drive"]
+    set port_net [odb::dbNet_create $block "scan_out_${bit}_net"]
     [$drive findITerm A] connect $chain
     [$drive findITerm Y] connect $port_net
 

@@ -1,0 +1,147 @@
+# ============================================================================
+# post_cts.tcl
+# SRAM clocks on the register tree, then repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Ungated leaf nets of the register tree
+# ----------------------------------------------------------------------------
+
+# A leaf is a net driven by a tree buffer whose loads are clock pins of flops
+# or clock gates, and whose path back to the clock port holds buffers and
+# inverters only. Nearly every flop sits behind a gate, so most leaves of the
+# register tree feed gates.
+proc leaf_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set flops 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF|ICG)} $master]} {
+      incr flops
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || $flops == 0 || $others > 0} {
+    continue
+  }
+  set source [leaf_source $net]
+  if {$source eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  lappend leaves [list $net $source $x $y]
+}
+puts "Ungated register leaves: [llength $leaves]"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Each SRAM takes the nearest leaf of its own clock that no other SRAM uses,
+# so its clock arrives with the registers around it.
+set used {}
+foreach held $::held_sram_clocks {
+  lassign $held name clock
+  set inst [$block findInst $name]
+  set pin  [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net source x y
+    if {$source ne $clock || [$net getName] in $used} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 911 "No register leaf of $clock for SRAM $name"
+  }
+  $pin connect $best
+  lappend used [$best getName]
+  puts [format "SRAM %s on leaf %s, %.1f um from its driver" $name [$best getName] \
+          [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ----------------------------------------------------------------------------
+# Push output buffer gates
+# ----------------------------------------------------------------------------
+
+# upd_out_ready enters the enables of the two push output gates through two
+# gates, with no input register (the interface allows it for a valid/ready
+# port). The tree clocks these gates about 100 ps ahead of their registers,
+# which leaves the enables short by up to 120 ps at SS. Five buffers on each
+# gate's clock pin move the gate and its registers later. The registers'
+# own inputs then come from earlier-clocked flops and get hold repair.
+foreach gate {u_update.u_skid_gate.u_icg u_update.u_output_gate.u_icg} {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    utl::error FLW 913 "Clock gate $gate not found"
+  }
+  lassign [$inst getLocation] x y
+  for {set k 0} {$k < 5} {incr k} {
+    set pin [$inst findITerm CLK]
+    set name "skew_[string map {. _} $gate]_$k"
+    insert_buffer -buffer_cell [get_lib_cells */BUFx4f_ASAP7_75t_L] \
+      -net [get_nets [[$pin getNet] getName]] -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets and repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common post_cts.tcl]
+
+# Hold misses between gated branches of the tree are many at the top, and
+# the combined repair above stops short of them. A hold-only pass with the
+# delay cells allowed finishes the work.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
