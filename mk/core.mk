@@ -118,7 +118,7 @@ $(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
 ASAP7_LIBS     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CORE_VIEWS     := $(CORE_BUILD)/views
 core_view_libs  = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-                    $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+                    $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
                   $(ASAP7_LIBS)/fakeram7_256x256.lib $(ASAP7_LIBS)/fakeram_256x64.lib \
                   $(CORE_TILE_VIEWS)/dfc_tile_$(1).lib
 

@@ -113,7 +113,7 @@ TILE_VIEW_TREE  := $(if $(filter 2_% 3_%,$(TILE_VIEW_STAGE)),0,1)
 
 ASAP7_LIBS     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 tile_view_libs  = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-                    $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+                    $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))
 
 TILE_VIEW_ENV = DESIGN_NAME=dfc_tile \
                 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

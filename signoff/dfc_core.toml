@@ -93,3 +93,21 @@ scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "test_mode passes the raw reset around the synchronizer so that scan controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.acknowledge", "u_apb.core_in_reset"]
+modes  = ["func"]
+reason = "APB handshake: request, acknowledge and the core's reset state are levels, each through a two-flop dfc_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata"]
+modes  = ["func"]
+reason = "request fields are held from the request's rise until its acknowledge falls, and clk reads them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.response_error", "u_apb.response_rdata"]
+modes  = ["func"]
+reason = "the response is held while the acknowledge is high, and pclk loads apb_prdata and apb_pslverr only behind the synchronized acknowledge"
