@@ -80,7 +80,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: core-synth core-floorplan core-place core-cts core-route core-final
+.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final
 
 core-synth: $(CORE_RESULTS)/1_synth.odb
 core-floorplan: $(CORE_RESULTS)/2_floorplan.odb
@@ -103,8 +103,14 @@ $(CORE_RESULTS)/3_place.odb: $(CORE_RESULTS)/2_floorplan.odb $(CORE_STAMPS)/plac
 $(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(CORE_STAMPS)/cts.sum
 	$(CORE_ORFS) do-cts
 
-$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/route.sum
-	$(CORE_ORFS) do-route
+# Global routing is judged on its own before detailed routing starts.
+core-grt: $(CORE_RESULTS)/5_1_grt.odb
+
+$(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/route.sum
+	$(CORE_ORFS) do-5_1_grt
+
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb
+	$(CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
 	$(CORE_ORFS) do-finish do-gds

@@ -102,6 +102,9 @@ foreach held $::held_sram_clocks {
           [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# The resizer's parasitics predate these connections.
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Push output buffer gates
 # ----------------------------------------------------------------------------
@@ -112,6 +115,8 @@ foreach held $::held_sram_clocks {
 # which leaves the enables short by up to 120 ps at SS. Five buffers on each
 # gate's clock pin move the gate and its registers later. The registers'
 # own inputs then come from earlier-clocked flops and get hold repair.
+set skew_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set dbu [$block getDbUnitsPerMicron]
 foreach gate {u_update.u_skid_gate.u_icg u_update.u_output_gate.u_icg} {
   set inst [$block findInst $gate]
   if {$inst eq "NULL"} {
@@ -119,11 +124,9 @@ foreach gate {u_update.u_skid_gate.u_icg u_update.u_output_gate.u_icg} {
   }
   lassign [$inst getLocation] x y
   for {set k 0} {$k < 5} {incr k} {
-    set pin [$inst findITerm CLK]
     set name "skew_[string map {. _} $gate]_$k"
-    insert_buffer -buffer_cell [get_lib_cells */BUFx4f_ASAP7_75t_L] \
-      -net [get_nets [[$pin getNet] getName]] -load_pins [get_pins $gate/CLK] \
-      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
   }
 }
