@@ -18,7 +18,7 @@ include $(sort $(wildcard mk/*.mk))
 # Function at both levels
 # ----------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function function-core function-tile
 
@@ -64,6 +64,51 @@ all:
 	$(MAKE) tile-views
 	$(MAKE) core-place
 	$(MAKE) pictures
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS and views, the sign-off command runs on the
+# tile and then on the top, and the project's own checks run on the final
+# databases. A failing step does not stop the ones after it; the list of
+# failed steps is printed at the end and fails the target.
+SIGNOFF_STEPS = tile-final tile-views signoff-tile \
+                core-final core-views signoff-core \
+                tile-check-final core-check-final mix-tile-final mix-core-final \
+                scan-flush reset-four-state flat-timing power-activity power-loads \
+                clock-report ir-levels \
+                scan-flush-fault reset-four-state-fault flat-timing-fault power-loads-fault \
+                clock-report-fault ir-levels-fault
+
+.PHONY: signoff signoff-tile signoff-core tile-check-final core-check-final mix-tile-final mix-core-final
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED"
+
+signoff-tile:
+	$(SIGNOFF) run signoff/dfc_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/dfc_tile
+
+signoff-core:
+	$(SIGNOFF) run signoff/dfc_core.toml -j $(SIGNOFF_JOBS) --out build/signoff/dfc_core
+
+tile-check-final:
+	$(MAKE) tile-check TILE_CHECK_DB=build/dfc_tile/results/6_final.odb
+
+core-check-final:
+	$(MAKE) core-check CORE_CHECK_DB=build/dfc_core/results/6_final.odb
+
+mix-tile-final:
+	$(call MIX,build/dfc_tile/results/6_final.odb)
+
+mix-core-final:
+	$(call MIX,build/dfc_core/results/6_final.odb)
 
 # ----------------------------------------------------------------------------
 # Layout pictures for runs/

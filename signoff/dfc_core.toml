@@ -111,3 +111,21 @@ scheme = "qualified"
 from   = ["u_apb.response_error", "u_apb.response_rdata"]
 modes  = ["func"]
 reason = "the response is held while the acknowledge is high, and pclk loads apb_prdata and apb_pslverr only behind the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "scan_broken_chain"
+build   = "make build/gate/dfc_core_final.v && tclsh tests/faults/scan_broken_chain.tcl build/gate/dfc_core_final.v build/gate/dfc_core_final.v"
+command = "make scan-flush-core"
+says    = "SCAN FLUSH FAIL"
+needs   = ["build/dfc_core/results/6_final.odb", "build/dfc_tile/views/dfc_tile.v"]
+
+[[fault]]
+name    = "unreset_flop"
+build   = "make build/gate/dfc_core_final.v && tclsh tests/faults/unreset_flop.tcl build/gate/dfc_core_final.v build/gate/dfc_core_final.v upd_out_valid"
+command = "make reset-four-state-core"
+says    = "RESET FOUR-STATE FAIL"
+needs   = ["build/dfc_core/results/6_final.odb", "build/dfc_tile/views/dfc_tile.v"]

@@ -103,3 +103,17 @@ build   = "env FAULT_DB=build/dfc_tile/results/3_place.odb FAULT_OUT=build/dfc_t
 command = "make -f mk/tile.mk tile-check"
 says    = "FAIL  signal pins on their sides"
 needs   = ["build/dfc_tile/results/3_place.odb"]
+
+[[fault]]
+name    = "scan_broken_chain"
+build   = "tclsh tests/faults/scan_broken_chain.tcl build/dfc_tile/views/dfc_tile.v build/dfc_tile/views/dfc_tile.v"
+command = "make scan-flush-tile"
+says    = "SCAN FLUSH FAIL"
+needs   = ["build/dfc_tile/views/dfc_tile.v"]
+
+[[fault]]
+name    = "unreset_flop"
+build   = "tclsh tests/faults/unreset_flop.tcl build/dfc_tile/views/dfc_tile.v build/dfc_tile/views/dfc_tile.v chain_out_valid"
+command = "make reset-four-state-tile"
+says    = "RESET FOUR-STATE FAIL"
+needs   = ["build/dfc_tile/views/dfc_tile.v"]
