@@ -688,6 +688,25 @@ to one latency target.
 
 The ``pclk`` tree is small and serves only the APB slave and its synchronizers.
 
+The tree builder of the flow places SRAMs on its macro tree beside the tiles
+and clocks them well ahead of the registers around them. Their clock pins are
+therefore taken off the clock net before the tree is built and each is joined
+afterwards to the nearest leaf of the register tree that no clock gate
+drives (``flow/core/cts.tcl`` and ``flow/core/post_cts.tcl``).
+
+``upd_out_ready`` enters the enables of the two push output gates through two
+gates and without an input register (Polegate-DFC Links, section 4.5). The
+tree clocks a gate ahead of its registers, so with the 445 ps budget the
+enables missed setup by up to 120 ps at SS after the tree was built. Five
+buffers on the clock pin of each of these two gates move the gate and its 138
+registers later. This is the one place where the tree is skewed on purpose;
+the paths into those registers then get hold buffers.
+
+Hold misses between the gated branches of the tree are many at the top,
+because the scan chains join neighbouring flops of different gates. After
+the combined setup and hold repair a hold-only pass with the kit's delay
+cells allowed takes the rest.
+
 9.2 Tile boundary
 -----------------
 

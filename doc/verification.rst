@@ -389,7 +389,70 @@ fakeram model ORs a write into the old word, and its clock gate is written with
 a primitive latch that Verilator does not read. The sign-off bench takes its
 models of kit cells from the kit instead.
 
-6 Run time
+6 Checks on the netlists and layouts
+====================================
+
+The sign-off command checks the bench on the final netlists, equivalence,
+crossings, timing, layout, DRC and LVS at each level. The checks below cover
+what it does not measure. Each is a make target that fails when its check
+fails or cannot run, and each has a deliberate fault in ``tests/faults`` that
+it is seen to fail on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Target
+     - Check
+     - Fault
+   * - ``scan-flush``
+     - Verilator on the final netlists with cell models from the kit's
+       Liberty, in shift mode. A pattern is flushed through every chain, and
+       each chain's length and inversion are measured. Every chain must pass
+       the pattern, hold at most 2,000 flops, and the lengths must add up to
+       the number of scan flops. ``pclk`` runs half a period after ``clk``,
+       so a chain that crossed between the clocks would lose a stage.
+     - ``scan_broken_chain``: one chain cut
+   * - ``reset-four-state``
+     - Icarus on the final netlists, every flop unknown at the start, the
+       resets held and released, ``scan_en`` and ``test_mode`` at 0. Every
+       control output (``*_credit``, ``*_valid``, ``upd_in_ready``,
+       ``apb_pready``, ``apb_pslverr``, the tile's ``chain_out_valid``) must
+       be 0 or 1 in every cycle after reset.
+     - ``unreset_flop``: the reset of a flop behind a control output removed
+   * - ``power-activity``
+     - the bench's workload, idle and half-rate runs on the top's gate
+       netlist, writing SAIF for the measurement window that each run names
+       in its ``FIGURE`` lines
+     - (input of ``power-loads``)
+   * - ``power-loads``
+     - standard-cell power at TT of the three loads in OpenSTA on the flat
+       hierarchy with extracted parasitics, the SRAMs left out; idle at most
+       15% and half rate at most 60% of the workload, with at least 95% of
+       the pins annotated
+     - idle activity equal to the workload's
+   * - ``flat-timing``
+     - both modes at SS and FF in OpenSTA across the hierarchy, with each
+       tile's netlist and parasitics, including the credit hold paths into
+       the tiles' clock-gate enables (Polegate-DFC Design Review, R1)
+     - a tile parasitics file missing a tenth of its nets
+   * - ``clock-report``
+     - insertion and skew of the top's clock trees at SS, TT and FF, with each
+       tile's own insertion from its Liberty view
+     - a tile view without its clock tree delay
+   * - ``ir-levels``
+     - the static IR drop of the tile and the top added on each rail, at most
+       3% of the supply
+     - a top drop raised to 2.8%
+   * - ``core-check-final``, ``mix-core-final`` and the tile's twins
+     - floorplan, scan, layer and channel check and the clock-gating and SLVT
+       shares on the final databases
+     - ``tile_pin_side``, ``core_tile_channel``, ``bypass_clock_gates``
+
+``make signoff`` runs them after the sign-off of both levels. Their figures
+are in ``runs/``.
+
+7 Run time
 ==========
 
 The eleven runs take about 28 s together in Verilator 5.046 on one thread,

@@ -60,7 +60,7 @@ CORE_PLACE_INPUTS     := $(CORE_FLOW)/pins.tcl $(CORE_FLOW)/scan.tcl $(CORE_COMM
                          $(CORE_SETTINGS)
 CORE_CTS_INPUTS       := $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/post_cts.tcl \
                          $(CORE_COMMON)/clock_gates.tcl $(CORE_COMMON)/post_cts.tcl $(CORE_SETTINGS)
-CORE_ROUTE_INPUTS     := $(CORE_FLOW)/fastroute.tcl $(CORE_SETTINGS)
+CORE_ROUTE_INPUTS     := $(CORE_FLOW)/global_route.tcl $(CORE_SETTINGS)
 
 # A stage's fingerprint is rewritten only when the content of its inputs or
 # the ORFS command line changes, so make reruns a stage on content alone.
@@ -107,7 +107,7 @@ $(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(CORE_STAMPS)/cts.sum
 # settings are given here, so that a change to them reruns routing alone.
 # The few gcells left over by one track at the tile pins and the sequencer
 # banks are left to the detailed router, which sees the real pin access.
-CORE_GRT_VARS = FASTROUTE_TCL=$(CORE_FLOW)/fastroute.tcl \
+CORE_GRT_VARS = PRE_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/global_route.tcl \
                 GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose'
 
 core-grt: $(CORE_RESULTS)/5_1_grt.odb
@@ -115,8 +115,11 @@ core-grt: $(CORE_RESULTS)/5_1_grt.odb
 $(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/route.sum
 	$(CORE_ORFS) $(CORE_GRT_VARS) do-5_1_grt
 
+# Detailed routing is most of the run time and runs on eight threads.
+CORE_ROUTE_CORES := 8
+
 $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb
-	$(CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CORE_ORFS) NUM_CORES=$(CORE_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
 	$(CORE_ORFS) do-finish do-gds
