@@ -47,4 +47,4 @@ them scan inputs between flops of different clock gates. In a trial tree on
 the placement of core_place_7, flops behind different gates were clocked up
 to 130 ps apart at FF, and the chains join neighbouring flops regardless of
 their gate. The tree and the repair took the top from
-46,965 to 68,190 cells, most of the new ones hold buffers.
+46,993 to 68,218 cells and from 8,604 to 11,285 um2 of standard cells, most of the new ones hold buffers.

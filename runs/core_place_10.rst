@@ -41,4 +41,4 @@ Floorplan and scan check (``make core-check`` on ``3_place.odb``)::
 The scan output that missed by 8.4 ps in core_place_7 now has 83 ps of slack
 with its repeaters, and no path misses at placement. The die grew to
 414.720 x 345.600 um with the routed tile's abstract. Design area is
-76,336 um2 (55% of the core with the macros).
+76,336 um2 with the macros (55% of the core); the standard cells take 8,604 um2.

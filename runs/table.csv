@@ -21,3 +21,7 @@ core_place_6,2026-12-20,4cfdc9c,dfc_core,place,-15.3,-20.6,,0,,8385.6,45931
 core_place_7,2026-12-20,6624e87,dfc_core,place,-8.4,-8.4,,,,8373.9,45867
 tile_signoff_1,2026-12-20,4cfdc9c,dfc_tile,signoff,26.2,0.0,9.3,0,0,1472.0,10727
 tile_signoff_2,2026-12-20,09c04c0,dfc_tile,signoff,18.6,0.0,5.7,0,0,1490.7,10875
+core_place_10,2026-12-21,11df307,dfc_core,place,27.8,0.0,,,,8604.1,46993
+core_cts_4,2026-12-21,0dd29cd,dfc_core,cts,0.1,0.0,-19.6,,,11285.2,68218
+core_grt_1,2026-12-21,0dd29cd,dfc_core,global route (stopped),,,,did not settle,,,
+tile_signoff_3,2026-12-21,ec3d665,dfc_tile,signoff,18.6,0.0,5.7,0,0,1490.7,10875

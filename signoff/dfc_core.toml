@@ -3,8 +3,12 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/dfc_core.limits.toml", "signoff/dfc_core.bumps.toml"]
-design  = "design.json"
+include  = ["signoff/dfc_core.limits.toml", "signoff/dfc_core.bumps.toml"]
+design   = "design.json"
+
+# The top's netlist holds sixteen tile netlists in simulation and about
+# 70,000 cells of its own in layout, so every tool gets three times the time.
+patience = 3
 
 # The final database by default; an earlier stage serves checks of the
 # netlist while the top is built (-D stage=3_place).

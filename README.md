@@ -110,23 +110,26 @@ Debian package `rumur`.
     make ci
 
 This runs the reference model's self-test; `signoff run --only
-lock,design,bench,mutants` at both levels; the tile's flow through global
-placement; the floorplan and scan check on the placed tile, and once on a
-deliberately broken database that it must fail; the clock-gating and SLVT
+lock,design,bench,coverage,mutants` at both levels; the tile's flow through
+global placement; the floorplan and scan check on the placed tile, and once on
+a deliberately broken database that it must fail; the clock-gating and SLVT
 check on the placed tile and on a broken copy; and `signoff run --early` on
 the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
-run from a clean clone took 29 minutes on this machine.
+run from a clean clone of commit fc7139d took 33 minutes on this machine.
 
 ## Other targets
 
 | Target | Result |
 |---|---|
-| `make bench` | the ten testbench runs in Verilator |
+| `make signoff` | both levels from RTL to GDS and views, `signoff run` on the tile and then the top, and the project's own checks below on the final databases; it lists the steps that failed |
+| `make bench` | the eleven testbench runs in Verilator |
 | `make model` | the Murphi link and pipeline models (outside CI) |
 | `make model-bug` | the same models with known faults switched on, each of which must fail |
-| `make tile-final` | the tile from RTL to GDS (`build/dfc_tile/results/6_final.gds`) |
-| `make tile-views` | the tile's LEF and Liberty at SS, TT and FF, each written with one corner loaded |
-| `make core-place` | the top through placement, with the tile's views |
-| `make core-picture` | the top's layout picture |
-| `make tile-check`, `make core-check` | the floorplan and scan check on the placed tile or top; `tile-check-fault` and `core-check-fault` show it failing on a broken database |
+| `make tile-final`, `make tile-views` | the tile to GDS, and its LEF, netlist and Liberty at SS, TT and FF, each corner written in a session of its own |
+| `make core-place`, `core-cts`, `core-grt`, `core-route`, `core-final` | the top stage by stage, each redone only when its inputs' content changes |
+| `make core-views` | the top's LEF, netlist, SPEF, GDS and Liberty at SS, TT and FF |
+| `make tile-check`, `make core-check` | the floorplan and scan check; `tile-check-fault` and `core-check-fault` show it failing on a broken database |
 | `make mix-tile`, `make mix-core` | the clock-gating and SLVT shares of a database; `mix-fault` shows the check failing |
+| `make scan-flush`, `make reset-four-state` | the gate-level scan flush through every chain and the four-state reset run in Icarus, at both levels; `*-fault` targets show each failing |
+| `make power-activity`, `make power-loads` | the gate-level activity of the workload, idle and half-rate windows, and standard-cell power of the three loads at TT with their ratios |
+| `make flat-timing`, `make clock-report`, `make ir-levels` | flat timing across the hierarchy at SS and FF, the top's clock insertion and skew, and the IR drop of both levels added; each has a `-fault` target |
