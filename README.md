@@ -13,36 +13,37 @@ the APB registers and twelve SRAM macros.
 ![Routed tile](runs/dfc_tile_final.png)
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
-tile_signoff_2 at commit 09c04c0); the top is placed at 889 ps and not yet
-routed. The table below gives the state of each target; the open items are
-listed in `signoff/pending` and under "Open" below.
+tile_signoff_3, on the layout of commit 09c04c0). The top has its clock tree
+(core_cts_4) and is being globally routed; it has no detailed routing, GDS or
+sign-off run yet. The table below gives the state of each target; the open
+items are listed in `signoff/pending` and under "Open" below. The RTL is
+frozen at commit ab555d4 (`runs/rtl_freeze.rst`).
 
 ## Targets against measured results
 
 The targets of the specification and the figures measured so far are listed
 below. Each figure names the run that made it; `runs/table.csv` gives each
-run's commit (tile_signoff_2 at 09c04c0, core_place_7 at 6624e87) and the
-records are in `runs/`. `make all` rebuilds both levels and the pictures.
+run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_2) | -8.4 ps after placement, ideal clocks, on one scan output; register paths +14.3 ps (core_place_7); not routed |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_2) | not judged before the clock tree |
-| APB clock, asynchronous | 5 ns | none in the tile | constrained; crossings not yet judged on a top netlist |
-| Modes | func, shift with full scan | both timed; shift setup +4.59 ns, hold +5.7 ps (tile_signoff_2); 8 chains of 163 or 164 flops | both constrained (`--early`, CI); 41 chains stitched, longest 1,832 flops (core_place_7) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_3) | +0.09 ps after the clock tree, placement parasitics (core_cts_4); not extracted |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_3) | -19.6 ps on one scan input after the clock tree (core_cts_4); not extracted |
+| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the placed netlist (core_place_10) |
+| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both constrained (`--early` in CI); 41 chains, 652 to 1,832 flops, flushed on the core_place_7 netlist; not on a final netlist |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
-| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes (`make core-check`, core_place_7) |
-| Outline | 1.2:1 | square tile | die 413.424 x 344.52 um, 1.200:1 (core_place_7) |
-| Starting utilization | 54% top, 58% tile | 57.8% (tile-check) | 53.7% (core_place_7) |
-| Channels between tiles | at most 12 um | | 5.99 to 10.04 um (floorplan check, core_place_7) |
-| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes) | M7 blocked over 33.9% of the core (core_place_7); not routed |
-| Static IR drop | 3% in all (1% tile, 2% top) | 0.67% (tile_signoff_2) | not analysed |
-| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | not measured | not measured |
-| Clock gating | >= 92% of flops | 99.7% (`scripts/cell_mix.tcl`, routed tile_final_2) | 97.0% (`scripts/cell_mix.tcl`, core_place_7) |
-| SLVT share | <= 32% of cells | 21.6% (routed tile_final_2) | 3.4% (core_place_7) |
-| Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (CI run of commit 2221ac5) | |
-| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_2) | no GDS yet |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (tile_signoff_2) | 30/30 and 18/20 (CI run of 2221ac5); lines 99.6%, branches 98.7% (function check of commit 02c8b4c) |
+| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes (core_place_10) |
+| Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_place_10) |
+| Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_place_10) |
+| Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_place_10) |
+| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_3) | M7 blocked over 33.9% of the core (core_place_10); not detailed-routed |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_3) | not analysed |
+| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | not measured: needs the final top |
+| Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_cts_4) |
+| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 2.9% (core_cts_4) |
+| Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (tile_signoff_3) | |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_3) | no GDS yet |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d) |
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
 41,524 in the top: tile_synth_1, core_synth_1), against the specification's
@@ -54,33 +55,39 @@ four (specification, section 11, and the design review).
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top is placed, not routed. Its clock tree (with the SRAM clock pins on
-  the register tree), routing, GDS and whole sign-off come next, and with them
-  its hold, IR drop, power at the three loads, flat timing across the
-  hierarchy and the hand-off views of the core.
-- The top's placement (core_place_7) misses by 8.4 ps at SS on one scan
-  output in the functional mode (the chain ends far from its port).
-- The project's scan shift simulation and four-state reset simulation are not
-  written yet. The four-state run in Icarus does not elaborate the RTL's
-  generate-indexed selects, so it is planned on the gate netlist.
+- The top is not detailed-routed. Global routing with the platform's 25%
+  derating did not settle (core_grt_1); at 10% a few gcells at tile chain pins,
+  whose capacity is zero, stay over by one track and are left to the detailed
+  router. The GDS, the whole sign-off of the top and, with them, its hold,
+  IR drop, power at the three loads, flat timing, clock report and hand-off
+  views follow from it. `make signoff` is written and runs every step, but
+  has not yet completed at the top.
+- After the clock tree the top misses hold by 19.6 ps on one scan input
+  (core_cts_4), with placement parasitics. The tree clocks flops behind
+  different gates up to about 130 ps apart, and the tree and its repair added
+  about 21,000 cells, most of them hold buffers on scan paths.
+- The power activity of the gate-level bench annotated only 77% of the top's
+  pins on the core_place_7 netlist; the build that keeps the top's own nets is
+  written but not yet run.
 - The Murphi link model is complete only at two stash slots. At four slots,
   the smallest size at which the deadlock case of the design review can arise,
   the search did not finish within five minutes (doc/protocol_model.rst).
 - The credit start has no margin when a link partner leaves reset the full 16
   cycles before the core (doc/verification.rst); the testbench passes at that
   edge.
-- `upd_out_ready` reaches two register enables without an input register,
+- `upd_out_ready` reaches two clock-gate enables without an input register,
   because a registered ready would break the valid/ready rule with registered
-  outputs (doc/links.rst).
-- `make signoff`, which is to rebuild every level from a clean checkout to
-  GDS and run the sign-off command and the project's scripts, is not written
-  yet. The tile is built with `make tile-final tile-views` and signed off with
-  `signoff run signoff/dfc_tile.toml`.
+  outputs (doc/links.rst). The layout skews those two gates' clocks to meet it
+  (specification, section 9.1).
 - Surviving mutants whose effect cannot reach the ports are listed with their
-  reasons in doc/verification.rst. Coverage is not yet part of CI, and the RTL
-  is not frozen.
+  reasons in doc/verification.rst.
 - The tile's `test_mode` input is declared for the scan interface and not read
   (allowed in its sign-off configuration with that reason).
+- The tile's fast-corner view in use was written with two releases of the RVT
+  FF simple cells loaded. The make rule now loads only the flow's release; the
+  view has not been written again with it.
+- The gate-level scan and reset benches rename any instance that shares its
+  name with a net; the flow no longer produces such names.
 
 ## Layout of the repository
 
