@@ -105,8 +105,10 @@ $(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(CORE_STAMPS)/cts.sum
 
 # Global routing is judged on its own before detailed routing starts. Its
 # settings are given here, so that a change to them reruns routing alone.
-# The few gcells left over by one track at the tile pins and the sequencer
-# banks are left to the detailed router, which sees the real pin access.
+# Gcells at the tile chain pins have no capacity in the direction of their
+# pins and keep an overflow of one track through the router's early rounds
+# (core_grt_3 reached none after its third round). A remaining overflow of
+# that kind is left to the detailed router, which sees the real pin access.
 CORE_GRT_VARS = PRE_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/global_route.tcl \
                 GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose'
 

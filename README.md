@@ -14,7 +14,8 @@ the APB registers and twelve SRAM macros.
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
 tile_signoff_3, on the layout of commit 09c04c0). The top has its clock tree
-(core_cts_4) and is being globally routed; it has no detailed routing, GDS or
+(core_cts_4) and routes globally with no overflow (core_grt_3), but that
+stage's hold repair did not finish, so the top has no routed database, GDS or
 sign-off run yet. The table below gives the state of each target; the open
 items are listed in `signoff/pending` and under "Open" below. The RTL is
 frozen at commit ab555d4 (`runs/rtl_freeze.rst`).
@@ -27,8 +28,8 @@ run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_3) | +0.09 ps after the clock tree, placement parasitics (core_cts_4); not extracted |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_3) | -19.6 ps on one scan input after the clock tree (core_cts_4); not extracted |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_3) | +0.09 ps after the clock tree, placement parasitics (core_cts_4); +0.71 ps with global-route parasitics (core_grt_3); not extracted |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_3) | -19.6 ps on one scan input after the clock tree (core_cts_4); -131.7 ps on the push skid register with global-route parasitics, repair unfinished (core_grt_3) |
 | APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the placed netlist (core_place_10) |
 | Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both constrained (`--early` in CI); 41 chains, 652 to 1,832 flops, flushed on the core_place_7 netlist; not on a final netlist |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
@@ -36,7 +37,7 @@ run's commit and the records are in `runs/`.
 | Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_place_10) |
 | Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_place_10) |
 | Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_place_10) |
-| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_3) | M7 blocked over 33.9% of the core (core_place_10); not detailed-routed |
+| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_3) | M7 blocked over 33.9% of the core (core_place_10); global route on M2-M7 at 12.6% of the tracks, no overflow (core_grt_3); not detailed-routed |
 | Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_3) | not analysed |
 | Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | not measured: needs the final top |
 | Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_cts_4) |
@@ -55,10 +56,13 @@ four (specification, section 11, and the design review).
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top is not detailed-routed. Global routing with the platform's 25%
-  derating did not settle (core_grt_1); at 10% a few gcells at tile chain pins,
-  whose capacity is zero, stay over by one track and are left to the detailed
-  router. The GDS, the whole sign-off of the top and, with them, its hold,
+- The top is not routed. Global routing with the platform's 25% derating did
+  not settle (core_grt_1); at 10% it reached no overflow after three sets of
+  rounds (core_grt_3, 66 minutes), but the stage's hold repair with
+  global-route parasitics (2,894 endpoints, -131.7 ps) runs at about 3 s a
+  round and did not finish, so no database was written. The hold pass with
+  delay cells that the clock tree hook runs is to be added to this stage. The
+  GDS, the whole sign-off of the top and, with them, its hold,
   IR drop, power at the three loads, flat timing, clock report and hand-off
   views follow from it. `make signoff` is written and runs every step, but
   has not yet completed at the top.
