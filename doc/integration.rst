@@ -121,27 +121,29 @@ macro 1.5 mW.
 ================
 
 The core is handed over as the views listed below, for the top (``dfc_core``) and
-for the tile (``dfc_tile``) that it contains. The ``make`` targets are planned and
-will be filled in by the owners of the flow. Each target builds from a clean
-checkout with the installed tools.
+for the tile (``dfc_tile``) that it contains. Each target builds from a clean
+checkout with the installed tools, and ``make signoff`` builds all of them on
+the way to the sign-off of both levels.
 
-=======================  ================================  ====================  =======
-View                     Contents                          Target                Status
-=======================  ================================  ====================  =======
-GDS                      layout of tile and core           ``make gds``          planned
-LEF                      abstract of tile and core         ``make lef``          planned
-Liberty                  timing and power models at SS,    ``make lib``          planned
-                         TT and FF
-Netlist                  final Verilog of tile and core    ``make netlist``      planned
-SPEF                     extracted parasitics per corner   ``make spef``         planned
-SDC                      constraints of the ``func`` and   ``make sdc``          planned
-                         ``shift`` modes
-Power report             full load, idle and half rate     ``make power``        planned
-                         at TT
-All views                the views above                   ``make views``        planned
-=======================  ================================  ====================  =======
+=======================  ================================  ======================  ==============================
+View                     Contents                          Target                  Status
+=======================  ================================  ======================  ==============================
+Tile GDS                 layout of the tile                ``make tile-final``     built and signed off
+                                                                                   (tile_signoff_3)
+Tile views               LEF, netlist, SDC, SPEF and       ``make tile-views``     built from the routed tile
+                         Liberty at SS, TT and FF
+Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``     not built: the top is not
+                         netlist, SDC, SPEF and Liberty                            routed yet
+                         at SS, TT and FF
+Power report             standard-cell power at TT for     ``make power-loads``    not run: needs the final top
+                         full load, idle and half rate
+=======================  ================================  ======================  ==============================
 
-The Liberty views are written from constraints that put no driving cell on the
-clock ports, because the timing model would otherwise count that cell into each
-arc. The SRAM macros of the kit have typical models only. Timing through them at SS
-and FF rests on those models with a 10% derate, so those figures are estimates.
+The tile's views are in ``build/dfc_tile/views`` and the core's in
+``build/dfc_core/views``. The Liberty views are written from constraints that
+put no driving cell on the clock ports, because the timing model would
+otherwise count that cell into each arc, and each corner is written in a
+session of its own, so that the fast view does not take the slow corner's
+clock-to-output. The SRAM macros of the kit have typical models only. Timing
+through them at SS and FF rests on those models with the derates of the
+specification (section 9.3), so those figures are estimates.
