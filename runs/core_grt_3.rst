@@ -56,8 +56,9 @@ At 10% derating the top routes globally with no overflow and 12.6% of the
 tracks in use, and setup is met with global-route parasitics. The hold repair
 of the stage, which takes about 3 seconds a round with these parasitics and
 only buffers (the delay cells are barred outside the clock tree hook), had
-not finished when the session's work was landed, so the stage wrote no
-database. The worst hold miss is on the push skid register, whose clock the
+not finished when the session's work was landed (hold TNS from -22.1 ns down
+to -5.7 ns after 990 rounds, the worst endpoint still at -117.2 ps), so the
+stage wrote no database. The worst hold miss is on the push skid register, whose clock the
 tree hook delays on purpose (specification, section 9.1): at core_cts_4 the
 hook's own hold pass had brought every such path within 19.6 ps. Global
 routing and its repair must be run again; the hold pass with delay cells

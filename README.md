@@ -60,7 +60,8 @@ Each miss stands in `signoff/pending` with its figure. In short:
   not settle (core_grt_1); at 10% it reached no overflow after three sets of
   rounds (core_grt_3, 66 minutes), but the stage's hold repair with
   global-route parasitics (2,894 endpoints, -131.7 ps) runs at about 3 s a
-  round and did not finish, so no database was written. The hold pass with
+  round and did not finish (hold TNS from -22.1 ns down to -5.7 ns), so no
+  database was written. The hold pass with
   delay cells that the clock tree hook runs is to be added to this stage. The
   GDS, the whole sign-off of the top and, with them, its hold,
   IR drop, power at the three loads, flat timing, clock report and hand-off
