@@ -120,7 +120,7 @@ pictures:
 	PICTURE_GDS=build/dfc_tile/results/6_final.gds PICTURE_PNG=runs/dfc_tile_final.png \
 	  klayout -zz -r scripts/layout_picture.py
 	$(MAKE) core-picture
-	cp build/dfc_core/dfc_core.png runs/dfc_core_place.png
+	cp build/dfc_core/dfc_core.png runs/dfc_core.png
 
 # ----------------------------------------------------------------------------
 # Clock-gating and Vt mix

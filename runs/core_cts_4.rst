@@ -43,8 +43,7 @@ Cell mix (``make mix-core MIX_STAGE=4_cts``)::
 
 Setup is met by 0.09 ps and hold misses by 19.6 ps on one scan input, both
 with placement parasitics. At first 11,726 endpoints missed hold, most of
-them scan inputs between flops of different clock gates. In a trial tree on
-the placement of core_place_7, flops behind different gates were clocked up
-to 130 ps apart at FF, and the chains join neighbouring flops regardless of
-their gate. The tree and the repair took the top from
+them scan inputs between flops of different clock gates: the chains join
+neighbouring flops regardless of their gate, and the tree does not balance
+the gated branches against each other closely. The tree and the repair took the top from
 46,993 to 68,218 cells and from 8,604 to 11,285 um2 of standard cells, most of the new ones hold buffers.

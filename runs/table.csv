@@ -26,3 +26,6 @@ core_cts_4,2026-12-21,0dd29cd,dfc_core,cts,0.1,0.0,-19.6,,,11285.2,68218
 core_grt_1,2026-12-21,0dd29cd,dfc_core,global route (stopped),,,,did not settle,,,
 tile_signoff_3,2026-12-21,ec3d665,dfc_tile,signoff,18.6,0.0,5.7,0,0,1490.7,10875
 core_grt_3,2026-12-21,ae35d60,dfc_core,global route (repair not finished),0.7,0.0,-117.2,0,,,
+tile_checks_1,2026-12-21,ae35d60,dfc_tile,own checks on final,,,,,,,10875
+core_gate_checks_1,2026-12-21,ec3d665,dfc_core,own gate checks on core_place_7 netlist,,,,,,,
+ci_fc7139d,2026-12-21,fc7139d,both,CI from a clean clone,,,,,,,

@@ -12,6 +12,10 @@ the APB registers and twelve SRAM macros.
 
 ![Routed tile](runs/dfc_tile_final.png)
 
+The routed tile is shown above (tile_signoff_3). The top after its clock tree
+(core_cts_4), with the tiles, the SRAM spine and the M7 fabric stripes, is in
+[runs/dfc_core.png](runs/dfc_core.png).
+
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
 tile_signoff_3, on the layout of commit 09c04c0). The top has its clock tree
 (core_cts_4) and routes globally with no overflow (core_grt_3), but that
@@ -31,7 +35,7 @@ run's commit and the records are in `runs/`.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_3) | +0.09 ps after the clock tree, placement parasitics (core_cts_4); +0.71 ps with global-route parasitics (core_grt_3); not extracted |
 | Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_3) | -19.6 ps on one scan input after the clock tree (core_cts_4); -131.7 ps on the push skid register with global-route parasitics, repair unfinished (core_grt_3) |
 | APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the placed netlist (core_place_10) |
-| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both constrained (`--early` in CI); 41 chains, 652 to 1,832 flops, flushed on the core_place_7 netlist; not on a final netlist |
+| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both constrained (`--early` in CI); 41 chains, 83 to 1,832 flops, flushed on the core_place_7 netlist (core_gate_checks_1); not on a final netlist |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
 | Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes (core_place_10) |
 | Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_place_10) |
@@ -68,9 +72,9 @@ Each miss stands in `signoff/pending` with its figure. In short:
   views follow from it. `make signoff` is written and runs every step, but
   has not yet completed at the top.
 - After the clock tree the top misses hold by 19.6 ps on one scan input
-  (core_cts_4), with placement parasitics. The tree clocks flops behind
-  different gates up to about 130 ps apart, and the tree and its repair added
-  about 21,000 cells, most of them hold buffers on scan paths.
+  (core_cts_4), with placement parasitics. At first 11,726 endpoints missed
+  hold, most of them scan inputs between flops of different clock gates, and
+  the tree and its repair added about 21,000 cells, most of them hold buffers.
 - The power activity of the gate-level bench annotated only 77% of the top's
   pins on the core_place_7 netlist; the build that keeps the top's own nets is
   written but not yet run.
