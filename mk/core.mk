@@ -81,12 +81,13 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final
+.PHONY: core-synth core-floorplan core-place core-cts core-grt core-drt core-route core-final
 
 core-synth: $(CORE_RESULTS)/1_synth.odb
 core-floorplan: $(CORE_RESULTS)/2_floorplan.odb
 core-place: $(CORE_RESULTS)/3_place.odb
 core-cts: $(CORE_RESULTS)/4_cts.odb
+core-drt: $(CORE_RESULTS)/5_2_route_drt.odb
 core-route: $(CORE_RESULTS)/5_route.odb
 core-final: $(CORE_RESULTS)/6_final.gds
 
@@ -126,11 +127,15 @@ $(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(CORE_STAMPS)/cts.sum
 # this stage (core_grt_7 -1.7 ps, core_signoff_1 -20.7 ps at FF), so the
 # stage repairs hold to a margin of 20 ps.
 CORE_GRT_HOLD_MARGIN := 20
+# The first hold pass of the stage, with placement parasitics, aims 5 ps
+# above the stage's margin (post_global_route.tcl).
+CORE_GRT_PRE_HOLD_MARGIN := 25
 CORE_GRT_VARS = NUM_CORES=8 \
                 PRE_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/global_route.tcl \
                 POST_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/post_global_route.tcl \
                 SKIP_INCREMENTAL_REPAIR=1 \
                 GRT_HOLD_MARGIN=$(CORE_GRT_HOLD_MARGIN) \
+                GRT_PRE_HOLD_MARGIN=$(CORE_GRT_PRE_HOLD_MARGIN) \
                 GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -grid_origin {372 180} -allow_congestion -verbose'
 CORE_ROUTE_KEY = $(CORE_GRT_VARS)
 
@@ -145,8 +150,14 @@ $(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/route.sum
 # depends on the thread count, which is therefore fixed here.
 CORE_ROUTE_CORES := 12
 
-$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb
-	$(CORE_ORFS) NUM_CORES=$(CORE_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(CORE_RESULTS)/5_2_route_drt.odb: $(CORE_RESULTS)/5_1_grt.odb
+	$(CORE_ORFS) NUM_CORES=$(CORE_ROUTE_CORES) do-5_2_route
+	mv $(CORE_RESULTS)/5_2_route.odb $@
+
+# The fill stage reads the detailed router's database under the flow's name.
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route_drt.odb
+	cp $< $(CORE_RESULTS)/5_2_route.odb
+	$(CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
 	$(CORE_ORFS) do-finish do-gds

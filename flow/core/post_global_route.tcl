@@ -8,18 +8,63 @@
 # the top, where core_grt_3 met 2,894 hold endpoints on a route with long
 # detours and had not finished after 45 minutes. Here hold goes first, then
 # setup, then hold again for what the setup repair undid, then electrical
-# repair; the flow's own repair is switched off (SKIP_INCREMENTAL_REPAIR). In core_grt_7 the first
-# hold pass met 1,033 endpoints, the setup repair 382, the second hold pass
-# 28, and the three took 24 minutes.
+# repair; the flow's own repair is switched off (SKIP_INCREMENTAL_REPAIR).
+# In core_grt_7 the first hold pass met 1,033 endpoints, the setup repair
+# 382, the second hold pass 28, and the three took 24 minutes.
+#
+# A hold pass with global-route parasitics costs seconds an endpoint, since
+# every change reroutes its nets: core_grt_8 met 7,773 endpoints under its
+# margin of 20 ps and worked through about 800 of them in an hour. The tree
+# stage repairs hold to 10 ps with placement parasitics, so most of them lay
+# between 10 and 20 ps before global routing moved them. With the routes of
+# core_grt_8 before any repair, 7,721 endpoints lay under 20 ps with
+# global-route parasitics and 7,904 with placement parasitics, but 1,820
+# and 76 under 10 ps. A first hold pass therefore runs with placement
+# parasitics, which cost nothing to update, at a margin above this stage's,
+# and the pass with global-route parasitics is left the endpoints that the
+# routes themselves moved.
 
 set res_aware ""
 if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
   set res_aware -resistance_aware
 }
 
+# The clock tree keeps its places and its routes through every repair: the
+# cells on a clock net are locked while the placer legalizes the repair's
+# cells, since a sink or buffer moved by legalization gives its clock net a
+# new route that the tree stage never balanced. Without the lock, the pass
+# below (core_grt_11) read hold at -255.8 ps and setup at -638.3 ps with
+# global-route parasitics after its legalization; with it (core_grt_12),
+# -103.5 ps and -505.3 ps, where hold had been -118.3 ps before any repair.
+proc grt_lock_clock_cells {} {
+  set locked {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  return $locked
+}
+
+proc grt_legalize {} {
+  set locked [grt_lock_clock_cells]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Legalized with [llength $locked] clock cells locked"
+}
+
 proc grt_replace {tag} {
   global_route -start_incremental
-  detailed_placement
+  grt_legalize
   global_route -end_incremental -allow_congestion {*}$::grt_res_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_${tag}.rpt
   estimate_parasitics -global_routing
@@ -46,12 +91,21 @@ grt_replace repair_design
 # Delay cells are allowed for hold, as in the tree stage.
 unset_dont_use [get_lib_cells */HB*]
 
-# With the floorplan of core_grt_8, this pass met 7,773 endpoints at a
-# margin of 20 ps and stalled at its 630th step, where the SI pin of
-# u_sequencer.bank[1].entry[14].data[7] stayed at -68.8 ps while buffers
-# were still being placed. Neither -max_iterations (core_grt_9) nor
-# -max_passes (core_grt_10) bounded it, so the stage does not finish as
-# written; the cause is open.
+# Hold with placement parasitics; the router follows the changes and routes
+# the new nets when the pass is over.
+global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(GRT_PRE_HOLD_MARGIN) -max_buffer_percent 50 -verbose
+grt_legalize
+global_route -end_incremental -allow_congestion {*}$::grt_res_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold_placement.rpt
+estimate_parasitics -global_routing
+grt_slack "hold repair with placement parasitics"
+
+# Hold with global-route parasitics. The tool counts one step for each
+# endpoint that it visits, and checks -max_passes and -max_iterations only
+# between passes over all of them, so neither bounds a long first pass
+# (core_grt_9, core_grt_10).
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 50 -verbose
 grt_replace repair_hold
 grt_slack "hold repair"
