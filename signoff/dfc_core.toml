@@ -73,6 +73,16 @@ gds  = "build/dfc_tile/results/6_final.gds"
 lib  = { slow = "build/dfc_tile/views/dfc_tile_SS.lib", typical = "build/dfc_tile/views/dfc_tile_TT.lib", fast = "build/dfc_tile/views/dfc_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Synthesis removes the write data bits that no register reads.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable fields are CTRL bits 2 to 0 and ERROR bits 4 to 0; bits 31 to 5 of both, and every bit of the read-only registers, ignore written data (Polegate-DFC Registers, sections 1, 2.1 and 2.3)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
