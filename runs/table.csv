@@ -47,3 +47,4 @@ core_grt_9,2026-12-21,901a4af+,dfc_core,global route (stopped: hold repair stall
 core_grt_10,2026-12-21,9e203fe,dfc_core,global route (stopped: hold repair stalled),-275.3,-24387.9,-118.3,0,,,
 core_grt_11,2026-12-21,e974610+,dfc_core,global route (stopped after the first hold pass),-638.3,-85777.9,-255.8,0,,,
 core_grt_12,2026-12-21,e974610+,dfc_core,global route and repair,-476.5,-18845.4,-13.6,0,,,
+core_grt_checks_1,2026-12-21,be5dde5,dfc_core,sign-off netlist checks on the globally routed netlist (partial),,,,,,,
