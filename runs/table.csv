@@ -49,3 +49,4 @@ core_grt_11,2026-12-21,e974610+,dfc_core,global route (stopped after the first h
 core_grt_12,2026-12-21,e974610+,dfc_core,global route and repair,-476.5,-18845.4,-13.6,0,,,
 core_grt_checks_1,2026-12-21,be5dde5,dfc_core,sign-off netlist checks on the globally routed netlist (partial),,,,,,,
 power_activity_2,2026-12-21,be5dde5,dfc_core,gate-level activity on the globally routed netlist,,,,,,,
+core_route_2,2026-12-21,be5dde5,dfc_core,detailed route,,,,,0,,
