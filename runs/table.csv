@@ -50,3 +50,4 @@ core_grt_12,2026-12-21,e974610+,dfc_core,global route and repair,-476.5,-18845.4
 core_grt_checks_1,2026-12-21,be5dde5,dfc_core,sign-off netlist checks on the globally routed netlist (partial),,,,,,,
 power_activity_2,2026-12-21,be5dde5,dfc_core,gate-level activity on the globally routed netlist,,,,,,,
 core_route_2,2026-12-21,be5dde5,dfc_core,detailed route,,,,,0,,
+core_final_2,2026-12-21,be5dde5,dfc_core,final report and GDS (flow figures),-494.5,-23122.6,-15.5,,0,80249.2,97394
