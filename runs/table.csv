@@ -51,3 +51,6 @@ core_grt_checks_1,2026-12-21,be5dde5,dfc_core,sign-off netlist checks on the glo
 power_activity_2,2026-12-21,be5dde5,dfc_core,gate-level activity on the globally routed netlist,,,,,,,
 core_route_2,2026-12-21,be5dde5,dfc_core,detailed route,,,,,0,,
 core_final_2,2026-12-21,be5dde5,dfc_core,final report and GDS (flow figures),-494.5,-23122.6,-15.5,,0,80249.2,97394
+flat_timing_1,2026-12-21,be5dde5,both,flat timing across the hierarchy (SS and FF),-495.9,-23104.4,-12.4,,,,
+power_loads_1,2026-12-21,be5dde5,dfc_core,standard-cell power of three loads at TT,,,,,,,
+clock_report_1,2026-12-21,be5dde5,dfc_core,clock insertion and spread (SS TT FF),,,,,,,

@@ -12,27 +12,28 @@ the APB registers and twelve SRAM macros.
 
 ![Routed tile](runs/dfc_tile_final.png)
 
-The routed tile is shown above (tile_signoff_3). The routed top (core_final_1),
-with the tiles, the SRAM spine and the pins, is in
+The routed tile is shown above (tile_signoff_3). The top of this build
+(core_final_2), with the tiles, the SRAM spine and the pins, is in
 [runs/dfc_core.png](runs/dfc_core.png).
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
 tile_signoff_4, rebuilt from an empty build folder at commit bf2c358, with
-the figures of tile_signoff_3). The top's last complete layout is that of
-commit ac5c860: its global routing with repair (core_grt_7: no overflow,
-setup -89.3 ps on one endpoint, hold -1.65 ps with global-route
-parasitics), its detailed routing (core_route_1: 6 spacing violations
-left, where SRAM abstracts abut) and its GDS (core_final_1). A partial
-sign-off run on it (core_signoff_1) passes its placement, grid, macros,
-corners and parasitics, and reads setup -72.5 ps, hold -20.7 ps and 179
-slew misses. Those databases are not in the present build, which started
-from an empty folder. With the changes made since (SRAMs of the spine set
-apart, M2 and M3 derated more, hold repaired to 20 ps at global route), the
-top reaches global routing with no overflow, but the stage's first hold
-pass stalls on one endpoint (core_grt_8 to core_grt_10), so the top has no
-routed database in this build. The table below gives the state of each target; the open items are
-listed in `signoff/pending` and under "Open" below. The RTL is frozen at
-commit ab555d4 (`runs/rtl_freeze.rst`).
+the figures of tile_signoff_3). The top of this build is routed and has its
+GDS: global routing with repair ends with no overflow (core_grt_12),
+detailed routing with no violation in 1 h 45 min (core_route_2), and the
+final stage writes the GDS (core_final_2). The sign-off command's run on it
+(core_signoff_2) passes placement, grid, macros, corners, parasitics,
+power, the bench, coverage, the SDC checks and LVS, and the netlist checks
+(equiv, rtl, structure, crossings, gatesim) pass apart from their pending
+rows; it misses setup by 494.5 ps at SS (269 endpoints, the worst into an
+SRAM's write data), hold by 12.4 ps at FF (7 endpoints), the slew limit on
+221 pins, clock slew at TT on 1,349 flop clock pins, port skew at SS
+(63.1 ps against 44.45 ps) and the top's IR drop (3.27% on VDD, 2.33% on
+VSS, against 2%). Setup was lost in the global-route stage, whose last hold
+and electrical repairs took it from -93.0 ps to -476.5 ps (runs/core_grt_11.rst).
+The table below gives the state of each target; the open items are listed
+in `signoff/pending` and under "Open" below. The RTL is frozen at commit
+ab555d4 (`runs/rtl_freeze.rst`).
 
 ## Targets against measured results
 
@@ -42,22 +43,22 @@ run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_3) | -72.5 ps at sign-off with extracted parasitics, 54 endpoints, the worst the push skid register; output setup -32.5 ps on the update tag (core_signoff_1, a partial run) |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_3) | -20.7 ps at FF, 296 endpoints (-13.8 ps at SS, -15.9 ps at TT) at sign-off (core_signoff_1, a partial run) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_3) | -494.5 ps at SS with extracted parasitics, 269 endpoints, -23.05 ns in all, the worst u_update.first_data[22] into an SRAM's write data; -288.9 ps at TT, -164.6 ps at FF; output setup -7.5 ps on upd_out_tag[8] (core_signoff_2). Flat timing across the hierarchy reads -495.9 ps (flat_timing_1) |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_3) | -12.4 ps at FF, 7 endpoints, in both modes; met at SS and TT (core_signoff_2); flat timing -12.4 ps (flat_timing_1) |
 | APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the placed netlist (core_place_10) |
-| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both constrained (`--early` in CI); 41 chains, 83 to 1,832 flops, flushed on the netlist of the globally routed top, and its control outputs known after reset (core_gate_checks_2) |
+| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_2); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_2) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
 | Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes (core_place_10) |
 | Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_place_10) |
 | Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_place_10) |
 | Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_place_10) |
-| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_3) | M7 blocked over 33.9% of the core (core_place_10); global route on M2-M7 at 12.2% of the tracks, no overflow (core_grt_7), and at 14.45% of more derated tracks (core_grt_8); detail-routed with 6 M4 spacing violations where SRAM abstracts abut (core_route_1) |
-| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_3) | not judged; the flow's own analysis, with its own supply model rather than the 50 um bumps, read 3.68% VDD and 4.15% VSS (core_final_1) |
-| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | not measured: needs the final top |
-| Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_cts_4) |
-| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 2.9% (core_cts_4) |
+| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_3) | M7 blocked over 33.9% of the core (core_final_2, own check); global route on M2-M7 at 14.45% of derated tracks, no overflow (core_grt_12); detail-routed with no violation (core_route_2) |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_3) | 3.27% VDD, 2.33% VSS at the 50 um bumps, against 2% (core_signoff_2) |
+| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.5%, half rate 56.8% of the workload's 155.8 mW, SRAMs left out (power_loads_1) |
+| Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_2) |
+| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 3.1% (core_final_2) |
 | Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (tile_signoff_3) | |
-| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_3) | GDS written (core_final_1); not yet judged |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_3) | `lvs` passes (core_signoff_2); `drc` see core_signoff_2 |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d) |
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -70,23 +71,24 @@ four (specification, section 11, and the design review).
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top is not routed in this build. Global routing with M2 and M3
-  derated by 45% and 35% reaches no overflow in 520 seconds (core_grt_8),
-  but at a hold margin of 20 ps the stage's first hold pass met 7,773
-  endpoints and stalled at -839 ps in all, with the SI pin of
-  `u_sequencer.bank[1].entry[14].data[7]` held at -68.8 ps; neither
-  -max_iterations nor -max_passes bounded it, and three runs were stopped
-  (runs/core_grt_8.rst). Read right after global routing, before any
-  repair, that endpoint has +22.8 ps, so the stage's own repair makes the
-  miss. `make core-grt`, and so `make signoff`, does not
-  finish until that is solved. The earlier layout (core_grt_7,
-  core_route_1, core_final_1) routed in 3 hours 53 minutes with 6 M4
-  spacing violations where the spine's SRAM abstracts abutted, which the
-  new 0.096 um gap between them is to remove, and read setup -72.5 ps,
-  output setup -32.5 ps, hold -20.7 ps and 179 slew misses in a partial
-  sign-off run (core_signoff_1). The whole sign-off run of the top, its IR
-  drop, power at the three loads, flat timing, clock report and hand-off
-  views are not made.
+- The top misses setup by 494.5 ps at SS with extracted parasitics (269
+  endpoints, core_signoff_2). The global-route stage's setup repair had
+  reached -93.0 ps; its second hold pass and its last electrical repair,
+  each followed by legalization and incremental rerouting, took it to
+  -411.5 ps and -476.5 ps (core_grt_12), and detailed routing kept that.
+  The worst paths run through repair-buffer nets routed mostly on M2 and
+  M3 with several times their bounding box of wire (runs/core_grt_11.rst).
+  Why those reroutes detour is not analysed. Detailed routing was started
+  on that database anyway, to reach a GDS in this build. An ECO script on
+  the routed database with extracted parasitics (`flow/core/eco.tcl`) is
+  written but has not run and is not called by make.
+- The top's other misses at sign-off (core_signoff_2): hold -12.4 ps at FF
+  on 7 endpoints; 221 pins over the slew limit at SS (worst 1.116 ns) and 2
+  over their capacitance limit; clock slew at TT up to 395 ps on 1,349 of
+  14,736 flop clock pins, and the minimum pulse width missed by 15.8 ps on
+  8 of them; port-register skew 63.1 ps at SS against 44.45 ps; output
+  setup -7.5 ps on one update tag bit; and static IR drop 3.27% on VDD and
+  2.33% on VSS against 2%.
 - The push skid register's clock comes late through the tree hook's skew
   buffers, so its hold and setup windows conflict: the global-route stage's
   last hold pass put an HB4 delay cell on the D pin of `skid_data[104]`,
@@ -94,14 +96,6 @@ Each miss stands in `signoff/pending` with its figure. In short:
   paths from the sequencer's entries see would sit on each entry's leg of
   the read multiplexer; a registered `upd_out_ready` would remove the skew
   buffers but changes the port's timing (below).
-- The power of the three loads is not measured on the routed top. The
-  gate-level activity build now verilates the top's netlist as a
-  hierarchical block apart from the testbench, which avoids Verilator
-  5.046's internal error in its localize pass, and `make power-activity`
-  passes on the synthesized netlist (all three windows, every pin of the
-  netlist annotated). `make power-loads` reads the sign-off command's
-  netlist and parasitics of the routed top, which this build does not have
-  yet.
 - The Murphi link model is complete only at two stash slots. At four slots,
   the smallest size at which the deadlock case of the design review can arise,
   the search did not finish within five minutes (doc/protocol_model.rst).
