@@ -158,7 +158,7 @@ on this machine (ci_9e203fe).
 | `make model` | the Murphi link and pipeline models (outside CI) |
 | `make model-bug` | the same models with known faults switched on, each of which must fail |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its LEF, netlist and Liberty at SS, TT and FF, each corner written in a session of its own |
-| `make core-place`, `core-cts`, `core-grt`, `core-route`, `core-final` | the top stage by stage, each redone only when its inputs' content changes |
+| `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-route`, `core-final` | the top stage by stage, each redone only when its inputs' content changes; `core-drt` is the detailed router alone, on twelve threads (1 h 45 min in core_route_2) |
 | `make core-views` | the top's LEF, netlist, SPEF, GDS and Liberty at SS, TT and FF |
 | `make tile-check`, `make core-check` | the floorplan and scan check; `tile-check-fault` and `core-check-fault` show it failing on a broken database |
 | `make mix-tile`, `make mix-core` | the clock-gating and SLVT shares of a database; `mix-fault` shows the check failing |
