@@ -78,3 +78,28 @@ top's run through the tile's views reads the same path was not compared. Power a
 the SRAMs left out by instance and the activity of the globally routed
 netlist applied to the final one with every pin annotated. The top's
 registers see their clock over a spread of 184.7 ps at SS.
+
+4 The checks on bad input
+=========================
+
+Each own check was run again on a faulty copy of this build's data and
+failed it, as it must (``make flat-timing-fault power-loads-fault
+clock-report-fault scan-flush-fault-core reset-four-state-fault-core``)::
+
+    1088 of 10888 nets left out of .../faults/parasitics/SS.spef
+    flat timing failed the faulty input, as it must
+    FAIL  idle/workload 100.0% (at most 15%)
+    power ratios failed the faulty input, as it must
+    clock report failed the faulty input, as it must
+    SCAN FLUSH FAIL: 2 errors, lengths add up to 33828 of 35660 scan flops, longest 1831
+    scan-flush-core failed the faulty netlist scan_broken_chain_core, as it must
+    RESET FOUR-STATE FAIL: 400 unknown samples of control outputs after reset
+    reset-four-state-core failed the faulty netlist unreset_flop_core, as it must
+
+On the clean final netlist of core_final_2::
+
+    SCAN FLUSH PASS: 41 chains intact, 35660 of 35660 scan flops, longest 1832
+    RESET FOUR-STATE PASS: 8 control outputs known for 400 clk cycles (356 ns) after resets of 19.0 ns
+
+``make ir-levels`` and its fault run need the top run's report.json, which
+core_signoff_2 had not written when this record was made.
