@@ -9,7 +9,7 @@ core_signoff_2: sign-off run of the routed top
 with the records after it, on the layout of core_final_2 (build folder
 ``build/signoff/dfc_core``), started at 22:33. The lines below are those
 the run had printed when this record was written; checks still running
-then (drc and those after it) are given in section 3.
+then (faults and record) are given in section 3.
 
 2 Tool lines
 ============
@@ -77,6 +77,12 @@ Each line's pending text, which the tool prints after a miss, is cut here::
             fail pending/*: nothing fails under the pending row dfc_core:rtl: remove the row
     FAIL  routing      6 of 7 items passed, 2490 s
             fail pending/*: nothing fails under the pending row dfc_core:routing: remove the row
+    PASS  mutants      2 of 2 items passed, 3663 s
+    FAIL  drc          3 of 4 items passed, 4874 s
+            fail pending/*: nothing fails under the pending row dfc_core:drc: remove the row
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row dfc_core:levels: remove the row
+    PASS  goals        1 of 1 items passed, 0 s
 
 Notes printed with the checks, in part::
 
@@ -91,13 +97,15 @@ Notes printed with the checks, in part::
 Passing (or failing only on a pending row that the run asks to remove):
 lock, size, placement, design, grid, bench, coverage, parasitics, corners,
 macros, exceptions, constrained, sdc, structure, crossings, equiv,
-gatesim, power, lvs, rtl and routing. Missing: setup by 494.5 ps at SS
+gatesim, power, lvs, rtl, routing, mutants, drc, levels and goals. Missing: setup by 494.5 ps at SS
 (269 endpoints), output setup by 7.5 ps, minimum pulse width by 15.8 ps on
 8 clock pins, hold by 12.4 ps at FF (7 endpoints), 221 slew and 2
 capacitance misses, clock slew at TT on 1,349 clock pins (up to 395 ps),
 port-register skew 63.1 ps at SS, and static IR drop 3.27% on VDD and
 2.33% on VSS against 2%.
 
-DRC, and the checks that the run makes after it, had not finished when
-this state was landed (76 of 294 windows of the deck after 46 minutes).
-The rows of the checks that pass are removed from the pending list.
+DRC (294 windows of the deck, 81 minutes), mutants and levels pass as
+well, levels and drc apart from their pending rows. The faults and record
+checks were still running when this state was landed, so the run has no
+verdict line yet. The rows of the checks that pass are removed from the
+pending list.
