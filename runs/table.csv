@@ -55,3 +55,4 @@ flat_timing_1,2026-12-21,be5dde5,both,flat timing across the hierarchy (SS and F
 power_loads_1,2026-12-21,be5dde5,dfc_core,standard-cell power of three loads at TT,,,,,,,
 clock_report_1,2026-12-21,be5dde5,dfc_core,clock insertion and spread (SS TT FF),,,,,,,
 core_signoff_2,2026-12-21,be5dde5,dfc_core,sign-off run (drc and later checks unfinished when landed),-494.5,-23050,-12.4,,,,
+ci_4da5fcb,2026-12-21,4da5fcb,both,CI from a clean clone,,,,,,,
