@@ -1,6 +1,6 @@
-===========================================================
-flat_timing_1, power_loads_1, clock_report_1: own reports
-===========================================================
+======================================================================
+flat_timing_1, power_loads_1, clock_report_1, ir_levels_1: own reports
+======================================================================
 
 1 Runs
 ======
@@ -101,5 +101,14 @@ On the clean final netlist of core_final_2::
     SCAN FLUSH PASS: 41 chains intact, 35660 of 35660 scan flops, longest 1832
     RESET FOUR-STATE PASS: 8 control outputs known for 400 clk cycles (356 ns) after resets of 19.0 ns
 
-``make ir-levels`` and its fault run need the top run's report.json, which
-core_signoff_2 had not written when this record was made.
+IR drop of both levels (ir_levels_1), ``make ir-levels`` on the reports of
+tile_signoff_4 and core_signoff_2, after the script was changed to read an
+ir check that ends "open" (its misses on the pending list) as finished::
+
+      rail    tile %    top %    sum %  limit %
+      VDD      0.432    3.266    3.698        3
+      VSS      0.666    2.327    2.993        3
+    FAIL  VDD: tile 0.432% and top 3.266% add to 3.698% (at most 3%)
+
+Its fault run raises the top's drop to 2.8% and fails, as it must; with
+the top already over the sum on VDD, that run shows little.

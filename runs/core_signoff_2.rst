@@ -83,6 +83,11 @@ Each line's pending text, which the tool prints after a miss, is cut here::
     FAIL  levels       1 of 2 items passed, 0 s
             fail pending/*: nothing fails under the pending row dfc_core:levels: remove the row
     PASS  goals        1 of 1 items passed, 0 s
+    FAIL  faults       2 of 3 items passed, 1075 s
+            fail pending/*: nothing fails under the pending row dfc_core:faults: remove the row
+    OPEN  record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dfc_core: run once with --record, and commit it
+    SIGNOFF FAIL dfc_core (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, power, drc, lvs, levels, faults; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt
 
 Notes printed with the checks, in part::
 
@@ -104,8 +109,9 @@ capacitance misses, clock slew at TT on 1,349 clock pins (up to 395 ps),
 port-register skew 63.1 ps at SS, and static IR drop 3.27% on VDD and
 2.33% on VSS against 2%.
 
-DRC (294 windows of the deck, 81 minutes), mutants and levels pass as
-well, levels and drc apart from their pending rows. The faults and record
-checks were still running when this state was landed, so the run has no
-verdict line yet. The rows of the checks that pass are removed from the
-pending list.
+DRC (294 windows of the deck, 81 minutes), mutants, levels, goals and
+faults pass as well, drc, levels and faults apart from their pending rows.
+The run took 99 min 23 s and ends SIGNOFF FAIL, since it read the pending
+list of its start, whose rows for the passing checks it asks to remove;
+they are removed. The record check is open: runs/signoff.csv has no row
+for the top, which a whole run with --record writes.

@@ -54,5 +54,6 @@ core_final_2,2026-12-21,be5dde5,dfc_core,final report and GDS (flow figures),-49
 flat_timing_1,2026-12-21,be5dde5,both,flat timing across the hierarchy (SS and FF),-495.9,-23104.4,-12.4,,,,
 power_loads_1,2026-12-21,be5dde5,dfc_core,standard-cell power of three loads at TT,,,,,,,
 clock_report_1,2026-12-21,be5dde5,dfc_core,clock insertion and spread (SS TT FF),,,,,,,
-core_signoff_2,2026-12-21,be5dde5,dfc_core,sign-off run (drc and later checks unfinished when landed),-494.5,-23050,-12.4,,,,
+core_signoff_2,2026-12-21,be5dde5,dfc_core,sign-off run (SIGNOFF FAIL on pending rows since removed),-494.5,-23050,-12.4,,,,
 ci_4da5fcb,2026-12-21,4da5fcb,both,CI from a clean clone,,,,,,,
+ir_levels_1,2026-12-21,98dc1c0+,both,IR drop of both levels added,,,,,,,

@@ -46,7 +46,8 @@ def reported_drops(folder):
     except (OSError, ValueError) as error:
         raise Missing(f"no readable {path} ({error})")
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    # A check whose misses all stand on the pending list ends "open".
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         raise Missing(f"{path} has no finished ir check")
     drops = {}
     for item in check.get("items", []):

@@ -53,7 +53,7 @@ run's commit and the records are in `runs/`.
 | Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_place_10) |
 | Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_place_10) |
 | Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_3) | M7 blocked over 33.9% of the core (core_final_2, own check); global route on M2-M7 at 14.45% of derated tracks, no overflow (core_grt_12); detail-routed with no violation (core_route_2) |
-| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_3) | 3.27% VDD, 2.33% VSS at the 50 um bumps, against 2% (core_signoff_2) |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_3) | 3.27% VDD, 2.33% VSS at the 50 um bumps, against 2% (core_signoff_2); with the tile's, 3.70% VDD and 2.99% VSS against 3% (ir_levels_1) |
 | Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.5%, half rate 56.8% of the workload's 155.8 mW, SRAMs left out (power_loads_1) |
 | Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_2) |
 | SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 3.1% (core_final_2) |
