@@ -88,7 +88,11 @@ Each miss stands in `signoff/pending` with its figure. In short:
   14,736 flop clock pins, and the minimum pulse width missed by 15.8 ps on
   8 of them; port-register skew 63.1 ps at SS against 44.45 ps; output
   setup -7.5 ps on one update tag bit; and static IR drop 3.27% on VDD and
-  2.33% on VSS against 2%.
+  2.33% on VSS against 2%. The clock pin with the worst slew hangs on a
+  leaf net of the collector's gated clock (10 pins, 66.9 um half
+  perimeter) whose global route was already 346 um of guides, summed over
+  layers, before any repair (core_grt_8's routes, runs/core_grt_11.rst
+  probe); the global router detours clock nets as well as repair nets.
 - The push skid register's clock comes late through the tree hook's skew
   buffers, so its hold and setup windows conflict: the global-route stage's
   last hold pass put an HB4 delay cell on the D pin of `skid_data[104]`,
