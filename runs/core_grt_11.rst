@@ -90,6 +90,20 @@ Their nets' guides (odb, summed over layers) against the pins' bounding
 box: net16341, 36 pins, 71.4 um half perimeter, 530.1 um of guides, 208 of
 274 guide boxes on M1 to M3; net11969, 2 pins, 50.8 um, 271.3 um.
 
+Clock nets of the same routes before any repair (probe run on the stage's
+database written before repair; guide lengths summed over layers, so a
+via stack counts on each layer it crosses), the longest against their
+pins' bounding box (um)::
+
+    net                                                                   hpwl    guides
+    clknet_2_1_0_u_update.assembly_high_clk                               56.4     354.5
+    clknet_2_2__leaf_u_collector.source_column[2].source_position[4].clk_flit  66.9  346.0
+    clknet_4_14_0_u_update.first_clk                                      89.0     305.5
+    clknet_2_2__leaf_u_collector.source_column[2].source_position[0].clk_flit  60.4  275.3
+
+The second net drives the clock pin with the worst clock slew at sign-off
+(core_signoff_2, 395 ps at TT).
+
 4 Result
 ========
 
