@@ -57,3 +57,4 @@ clock_report_1,2026-12-21,be5dde5,dfc_core,clock insertion and spread (SS TT FF)
 core_signoff_2,2026-12-21,be5dde5,dfc_core,sign-off run (SIGNOFF FAIL on pending rows since removed),-494.5,-23050,-12.4,,,,
 ci_4da5fcb,2026-12-21,4da5fcb,both,CI from a clean clone,,,,,,,
 ir_levels_1,2026-12-21,98dc1c0+,both,IR drop of both levels added,,,,,,,
+ci_b2b2af7,2026-12-22,b2b2af7,both,CI from a clean clone,,,,,,,
