@@ -58,3 +58,4 @@ core_signoff_2,2026-12-21,be5dde5,dfc_core,sign-off run (SIGNOFF FAIL on pending
 ci_4da5fcb,2026-12-21,4da5fcb,both,CI from a clean clone,,,,,,,
 ir_levels_1,2026-12-21,98dc1c0+,both,IR drop of both levels added,,,,,,,
 ci_b2b2af7,2026-12-22,b2b2af7,both,CI from a clean clone,,,,,,,
+core_signoff_3,2026-12-22,b2b2af7,dfc_core,whole sign-off run with --record (SIGNOFF FAIL on the record row only),-494.5,,-12.4,,0,12516.8,

@@ -22,7 +22,8 @@ the figures of tile_signoff_3). The top of this build is routed and has its
 GDS: global routing with repair ends with no overflow (core_grt_12),
 detailed routing with no violation in 1 h 45 min (core_route_2), and the
 final stage writes the GDS (core_final_2). The sign-off command's run on it
-(core_signoff_2) passes placement, grid, macros, corners, parasitics,
+(core_signoff_2, and core_signoff_3 with --record, which wrote the top's
+figures to runs/signoff.csv) passes placement, grid, macros, corners, parasitics,
 power, the bench, coverage, mutants, the SDC checks, routing, DRC, LVS and
 levels, and the netlist checks (equiv, rtl, structure, crossings,
 gatesim) pass, some apart from their own pending rows, now removed; it misses setup by 494.5 ps at SS (269 endpoints, the worst into an
