@@ -46,13 +46,13 @@ run's commit and the records are in `runs/`.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_3) | -494.5 ps at SS with extracted parasitics, 269 endpoints, -23.05 ns in all, the worst u_update.first_data[22] into an SRAM's write data; -288.9 ps at TT, -164.6 ps at FF; output setup -7.5 ps on upd_out_tag[8] (core_signoff_2). Flat timing across the hierarchy reads -495.9 ps (flat_timing_1) |
 | Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_3) | -12.4 ps at FF, 7 endpoints, in both modes; met at SS and TT (core_signoff_2); flat timing -12.4 ps (flat_timing_1) |
-| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the placed netlist (core_place_10) |
+| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_3) |
 | Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_2); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_2) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
-| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes (core_place_10) |
-| Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_place_10) |
-| Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_place_10) |
-| Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_place_10) |
+| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes on the final database (core_final_2) |
+| Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_final_2) |
+| Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_final_2) |
+| Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_final_2) |
 | Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_3) | M7 blocked over 33.9% of the core (core_final_2, own check); global route on M2-M7 at 14.45% of derated tracks, no overflow (core_grt_12); detail-routed with no violation (core_route_2) |
 | Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_3) | 3.27% VDD, 2.33% VSS at the 50 um bumps, against 2% (core_signoff_2); with the tile's, 3.70% VDD and 2.99% VSS against 3% (ir_levels_1) |
 | Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.5%, half rate 56.8% of the workload's 155.8 mW, SRAMs left out (power_loads_1) |
