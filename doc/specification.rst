@@ -669,10 +669,13 @@ The grid generator cuts the core's M5 straps at each tile's 2 um halo and
 leaves out a via whose cut would cross the halo's edge, so a strap can stop one
 rail short of the last row before a tile. Next to tiles 5, 7, 13 and 15 such
 rails were fed only from the channels' full-height straps, about 60 um apart,
-and carried the top's worst drop. The ECO script for the routed top
-(``flow/core/eco.tcl``) extends each of those straps over the rail and copies
-its via stack there (51 VDD and 40 VSS straps). The final top of this build
-does not have these vias yet, because no ECO run has ended routed.
+and carried the top's worst drop. The floorplan stage therefore extends each
+of those straps over the rail and copies its via stack there, right after the
+grid is built (``flow/core/post_pdn.tcl``, ``flow/core/halo_vias.tcl``; 51 VDD
+and 40 VSS straps on the routed top of core_eco_2). The ECO script for the
+routed top calls the same procedure on databases floorplanned before that.
+The final top of this build (core_final_2) predates the change and does not
+have these vias.
 
 9 Clocking
 ==========
@@ -698,11 +701,14 @@ to one latency target.
 Some leaves behind the gates reach flops up to 140 um apart (the link queue's
 entries) or cross the spine around a macro, and the wire alone gives their flops
 more clock slew than the 60 ps allowed at TT, although every leaf buffer is a
-BUFx24. The ECO script for the routed top moves the flops of such a leaf whose
-slew exceeds 50 ps at SS behind a BUFx12f for each group of at most 30 um on a
-side, and its hold and setup repair then takes up their later arrival (296
-buffers for 1,675 flops in core_eco_4). The final top of this build does not
-have these buffers yet.
+BUFx24. The tree stage therefore moves the flops of every leaf that spans more
+than 45 um behind a BUFx12f for each group of at most 30 um on a side, before
+the port budgets and the repair read the tree's arrivals
+(``flow/core/post_cts.tcl``, ``flow/core/clock_split.tcl``). The ECO script
+for the routed top does the same for the flops whose slew still exceeds 50 ps
+at SS (296 buffers for 1,675 flops in core_eco_4, on a tree without the tree
+stage's split). The final top of this build (core_final_2) predates both and
+has none of these buffers.
 
 The ``pclk`` tree is small and serves only the APB slave and its synchronizers.
 

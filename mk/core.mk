@@ -53,12 +53,13 @@ CORE_SETTINGS := $(CORE_FLOW)/config.mk $(CORE_COMMON)/settings.mk $(CORE_COMMON
 CORE_SYNTH_INPUTS     := $(CORE_RTL) $(CORE_SDC) $(CORE_SETTINGS) \
                          $(CORE_TILE_VIEWS)/dfc_tile_SS.lib
 CORE_FLOORPLAN_INPUTS := $(CORE_FLOW)/outline.tcl $(CORE_FLOW)/macros.tcl $(CORE_FLOW)/pdn.tcl \
+                         $(CORE_FLOW)/post_pdn.tcl $(CORE_FLOW)/halo_vias.tcl \
                          $(CORE_COMMON)/scan_swap.tcl $(CORE_SETTINGS) \
                          $(CORE_TILE_VIEWS)/dfc_tile.lef $(CORE_TILE_VIEWS)/dfc_tile_FF.lib
 CORE_PLACE_INPUTS     := $(CORE_FLOW)/pins.tcl $(CORE_FLOW)/scan.tcl $(CORE_COMMON)/scan_stitch.tcl \
                          $(CORE_FLOW)/resize.tcl \
                          $(CORE_SETTINGS)
-CORE_CTS_INPUTS       := $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/post_cts.tcl \
+CORE_CTS_INPUTS       := $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/post_cts.tcl $(CORE_FLOW)/clock_split.tcl \
                          $(CORE_COMMON)/clock_gates.tcl $(CORE_COMMON)/post_cts.tcl $(CORE_SETTINGS)
 CORE_ROUTE_INPUTS     := $(CORE_FLOW)/global_route.tcl $(CORE_FLOW)/post_global_route.tcl $(CORE_SETTINGS)
 
@@ -171,7 +172,8 @@ CORE_ECO_SETUP_MARGIN := 20
 # from the wire, which is nearly the same at both corners (395.3 ps at TT in
 # core_signoff_2, 398.4 ps at SS on the same pin).
 CORE_ECO_CLOCK_SLEW   := 50
-CORE_ECO_INPUTS = $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/global_route.tcl $(CORE_SETTINGS)
+CORE_ECO_INPUTS = $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/halo_vias.tcl $(CORE_FLOW)/clock_split.tcl \
+                  $(CORE_FLOW)/global_route.tcl $(CORE_SETTINGS)
 CORE_ECO_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                   ECO_IN=5_2_route_drt.odb \
                   ECO_OUT=5_2_route_eco.odb \

@@ -67,3 +67,4 @@ core_eco_4,2026-12-22,46e8f87+,dfc_core,ECO with clock leaves: whole route 0 vio
 ci_69f42d0,2026-12-22,69f42d0,both,CI from a clean clone (29 min 25 s),,,,,,,
 core_eco_5,2026-12-22,69f42d0,dfc_core,ECO as core_eco_4: whole route 0 violations; 83 nets left without guides and unrouted,-99.91,-354.40,8.18,,0,,
 ci_779586b,2026-12-22,779586b,both,CI from a clean clone (28 min 41 s),,,,,,,
+core_grt_13,2026-12-22,b2082b1+,dfc_core,global route and repair with halo vias; leaf split; locked legalization,-11.89,-41.80,20.03,0,,,

@@ -54,6 +54,7 @@ export TOP_MARGIN        = 2.16
 export PRE_FLOORPLAN_TCL   = $(CORE_DIR)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(CORE_DIR)/macros.tcl
 export PDN_TCL             = $(CORE_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(CORE_DIR)/post_pdn.tcl
 
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -95,6 +96,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 export PRE_CTS_TCL  = $(CORE_DIR)/cts.tcl
 export POST_CTS_TCL = $(CORE_DIR)/post_cts.tcl
+
+# Leaves whose flops span more than 45 um get a buffer for each group of at
+# most 30 um on a side (post_cts.tcl). The ECO's trial of the same grouping
+# on the routed top, for the flops over 50 ps at SS, left 22 of 14,736 flop
+# clock pins over 60 ps (runs/core_eco_1.rst, section 7).
+export LEAF_SPLIT_SPAN   = 45
+export LEAF_SPLIT_EXTENT = 30
+export LEAF_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -32,90 +32,11 @@ proc eco_slack {tag} {
 # Supply rails at the tile halos
 # ----------------------------------------------------------------------------
 
-# pdngen cuts the core's M5 straps at each tile's 2 um halo, and drops a via
-# whose cut crosses the halo's edge, even by 17 nm. Two rails of each supply
-# (VDD at y = 61.83 um, VSS at y = 117.18 um, both sides of the spine) then
-# had no via between the long straps of the channels, 59 to 65 um apart, and
-# carried the worst drop of the top (core_signoff_2). Each strap that ends
-# one rail short of such a rail is extended over it, with a copy of the via
-# stack on its last rail. The nets near the new shapes are routed again.
-# On a database that has them, no strap changes.
-set rail_pitch [expr {round(0.54 * $dbu)}]
-set via_half   [expr {round(0.023 * $dbu)}]
-set new_shapes {}
-foreach net_name {VDD VSS} {
-  set rails [dict create]
-  set vias  [dict create]
-  set fills [dict create]
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        dict lappend vias [join [$box getViaXY] ,] $box
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
-        dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
-      } elseif {$layer eq "M3" && [$box getWireShapeType] eq "DRCFILL"} {
-        dict lappend fills [expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}] $box
-      } elseif {$layer eq "M5" && [$box getDX] == round(0.12 * $dbu)} {
-        lappend straps [list $swire $box]
-      }
-    }
-  }
-
-  set extended 0
-  foreach strap $straps {
-    lassign $strap swire box
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    foreach end {top bottom} {
-      if {$end eq "top"} {
-        set last [expr {[$box yMax] - $via_half}]
-        set next [expr {$last + $rail_pitch}]
-      } else {
-        set last [expr {[$box yMin] + $via_half}]
-        set next [expr {$last - $rail_pitch}]
-      }
-      if {![dict exists $vias $x,$last] || [dict exists $vias $x,$next] || ![dict exists $rails $next]} {
-        continue
-      }
-      set spans 0
-      foreach span [dict get $rails $next] {
-        if {[lindex $span 0] <= [$box xMin] && [lindex $span 1] >= [$box xMax]} {
-          set spans 1
-        }
-      }
-      set stack [dict get $vias $x,$last]
-      if {!$spans || [llength $stack] != 3} {
-        continue
-      }
-
-      set shift [expr {$next - $last}]
-      foreach via $stack {
-        lassign [$via getViaXY] via_x via_y
-        odb::dbSBox_create $swire [$via getBlockVia] $via_x [expr {$via_y + $shift}] STRIPE
-      }
-      if {[dict exists $fills $x,$last]} {
-        foreach fill [dict get $fills $x,$last] {
-          odb::dbSBox_create $swire [$fill getTechLayer] [$fill xMin] [expr {[$fill yMin] + $shift}] \
-            [$fill xMax] [expr {[$fill yMax] + $shift}] DRCFILL
-        }
-      }
-      if {$end eq "top"} {
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMax] \
-          [$box xMax] [expr {$next + $via_half}] STRIPE
-      } else {
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {$next - $via_half}] \
-          [$box xMax] [$box yMin] STRIPE
-      }
-      lappend new_shapes [list [$box xMin] [expr {min($last, $next) - $via_half}] \
-                               [$box xMax] [expr {max($last, $next) + $via_half}]]
-      incr extended
-    }
-  }
-  puts "ECO: $net_name, $extended straps extended over the rail at a tile halo"
-}
+# Databases floorplanned before the floorplan stage extended the straps
+# (halo_vias.tcl) get the straps here; the nets near the new shapes are
+# routed again. On a database that has them, no strap changes.
+source [file join [file dirname [info script]] halo_vias.tcl]
+set new_shapes [extend_halo_straps]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -162,63 +83,23 @@ foreach net [$block getNets] {
 # leaf buffers are already BUFx24, so the slew comes from the wire. The
 # flops over the limit on a leaf are grouped by place, each group at most
 # 30 um on a side gets a buffer at its centre, and the other sinks of the
-# leaf stay where they are. The repair below then meets what the new clock
-# arrivals do to hold and setup.
-# Without a clock slew limit (ECO_CLOCK_SLEW) the tree stays as it is.
-set clock_pins {}
+# leaf stay where they are (clock_split.tcl). The repair below then meets
+# what the new clock arrivals do to hold and setup. The tree stage splits
+# leaves by their extent already (post_cts.tcl); this pass catches what the
+# routes made slow. Without a clock slew limit (ECO_CLOCK_SLEW) the tree
+# stays as it is.
+source [file join [file dirname [info script]] clock_split.tcl]
+set slow_pins {}
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
-  set clock_pins [get_pins -hierarchical */CLK]
-}
-set split_extent [expr {30 * $dbu}]
-set split_sinks [dict create]
-foreach pin $clock_pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  set master [[$iterm getInst] getMaster]
-  if {![regexp {^(DFF|SDF)} [$master getName]] || [get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
-    continue
-  }
-  lassign [$iterm getAvgXY] ok x y
-  dict lappend split_sinks [[$iterm getNet] getName] [list $x $y $pin]
-}
-
-set split_buffers 0
-set split_pins 0
-dict for {net_name sinks} $split_sinks {
-  # Groups by halving along the longer side
-  set groups [list $sinks]
-  set done {}
-  while {[llength $groups] > 0} {
-    set group  [lindex $groups 0]
-    set groups [lrange $groups 1 end]
-    set xs [lmap sink $group {lindex $sink 0}]
-    set ys [lmap sink $group {lindex $sink 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $group] == 1 || max($width, $height) <= $split_extent} {
-      lappend done $group
-      continue
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]
+        && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      lappend slow_pins $iterm
     }
-    set group [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $group]
-    set half  [expr {[llength $group] / 2}]
-    lappend groups [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
-  }
-
-  foreach group $done {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
-    set name clock_split_$split_buffers
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [lmap sink $group {lindex $sink 2}] \
-      -location [list $x $y] -buffer_name $name -net_name $name
-    incr split_buffers
-    incr split_pins [llength $group]
   }
 }
-foreach net [$block getNets] {
-  if {[string match clock_split_* [$net getName]]} {
-    $net setSigType CLOCK
-  }
-}
-puts "ECO: $split_pins flop clock pins on [dict size $split_sinks] leaves moved behind $split_buffers buffers"
+split_clock_leaves $slow_pins 30.0 $::env(ECO_CLOCK_BUFFER) clock_split
 
 # ----------------------------------------------------------------------------
 # Repair

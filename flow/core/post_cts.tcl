@@ -132,6 +132,50 @@ foreach gate {u_update.u_skid_gate.u_icg u_update.u_output_gate.u_icg} {
 }
 
 # ----------------------------------------------------------------------------
+# Wide clock leaves
+# ----------------------------------------------------------------------------
+
+# Leaves whose flops lie far apart, or on both sides of a macro column, met
+# up to 395 ps of clock slew once routed (core_signoff_2): the link queue's
+# entry leaves reach 12 to 14 flops over 113 to 136 um, and the collector's
+# and update engine's leaves cross the east column (runs/core_eco_1.rst).
+# The flops of every leaf that spans more than LEAF_SPLIT_SPAN um are put
+# behind buffers, one for each group of at most LEAF_SPLIT_EXTENT um on a
+# side (clock_split.tcl), before the port budgets and the repair read the
+# tree's arrivals.
+source [file join [file dirname [info script]] clock_split.tcl]
+set leaf_span [expr {$::env(LEAF_SPLIT_SPAN) * $dbu}]
+set wide_leaf_pins {}
+set wide_leaves 0
+foreach net [$block getNets] {
+  set flop_pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"
+        || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend flop_pins $iterm
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $flop_pins] < 2} {
+    continue
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) > $leaf_span} {
+    lappend wide_leaf_pins {*}$flop_pins
+    incr wide_leaves
+  }
+}
+puts "Clock leaves wider than $::env(LEAF_SPLIT_SPAN) um: $wide_leaves"
+split_clock_leaves $wide_leaf_pins $::env(LEAF_SPLIT_EXTENT) $::env(LEAF_SPLIT_BUFFER) leaf_split
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 

@@ -90,6 +90,13 @@ Each miss stands in `signoff/pending` with its figure. In short:
   horizontal channel through the macro columns or keeping the update and
   collector logic on one side of them would remove the cause; neither is
   done.
+- The flow now extends the supply straps at the tile halos in the floorplan
+  stage, splits clock leaves wider than 45 um in the tree stage, and locks
+  every unchanged cell while the global-route stage legalizes each repair.
+  From an empty build folder it reaches global route with setup -11.9 ps and
+  hold +20.0 ps (global-route parasitics, core_grt_13), against -476.5 ps
+  and -13.6 ps in core_grt_12. Detailed routing, the final stage and sign-off
+  have not run on it; the figures of record above are still core_final_2's.
 - The ECO stage for the routed top (`make core-eco`, `flow/core/eco.tcl`)
   repairs with extracted parasitics, which read exactly sign-off's -494.5 ps
   and -12.4 ps (core_eco_1). Its repair reaches -99.9 ps setup and +8.2 ps
