@@ -70,3 +70,5 @@ ci_779586b,2026-12-22,779586b,both,CI from a clean clone (28 min 41 s),,,,,,,
 core_grt_13,2026-12-22,b2082b1+,dfc_core,global route and repair with halo vias; leaf split; locked legalization,-11.89,-41.80,20.03,0,,,
 tile_signoff_5,2026-12-22,27e7777,dfc_tile,sign-off run (SIGNOFF PASS),18.61,,5.71,,,1490.7,
 ci_27e7777,2026-12-22,27e7777,both,CI at the end of the session (1107 s),,,,,,,
+ci_fa71d24,2026-12-22,fa71d24,both,CI from a clean clone (30 min 57 s),,,,,,,
+tile_signoff_6,2026-12-22,fa71d24,dfc_tile,sign-off run from an empty build folder (SIGNOFF PASS),18.61,,5.71,,,1490.7,
