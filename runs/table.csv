@@ -72,3 +72,5 @@ tile_signoff_5,2026-12-22,27e7777,dfc_tile,sign-off run (SIGNOFF PASS),18.61,,5.
 ci_27e7777,2026-12-22,27e7777,both,CI at the end of the session (1107 s),,,,,,,
 ci_fa71d24,2026-12-22,fa71d24,both,CI from a clean clone (30 min 57 s),,,,,,,
 tile_signoff_6,2026-12-22,fa71d24,dfc_tile,sign-off run from an empty build folder (SIGNOFF PASS),18.61,,5.71,,,1490.7,
+core_route_3,2026-12-22,fa71d24,dfc_core,detailed route from core_grt_13's repeat: 0 violations (2 h 9 min),,,,,0,,
+core_final_3,2026-12-23,fa71d24,dfc_core,final stages and GDS (flow's report),-69.21,-4247.28,-0.12,,,80418.3,
