@@ -95,8 +95,12 @@ Each miss stands in `signoff/pending` with its figure. In short:
   every unchanged cell while the global-route stage legalizes each repair.
   From an empty build folder it reaches global route with setup -11.9 ps and
   hold +20.0 ps (global-route parasitics, core_grt_13), against -476.5 ps
-  and -13.6 ps in core_grt_12. Detailed routing, the final stage and sign-off
-  have not run on it; the figures of record above are still core_final_2's.
+  and -13.6 ps in core_grt_12. From an empty build folder at commit fa71d24
+  it was routed with no violation (core_route_3) and given its GDS
+  (core_final_3: the flow's own report reads setup -69.2 ps, hold -0.1 ps,
+  110 slew misses). The sign-off command's run on that layout had not ended
+  when this was written; the figures of record above are still
+  core_final_2's.
 - The ECO stage for the routed top (`make core-eco`, `flow/core/eco.tcl`)
   repairs with extracted parasitics, which read exactly sign-off's -494.5 ps
   and -12.4 ps (core_eco_1). Its repair reaches -99.9 ps setup and +8.2 ps
