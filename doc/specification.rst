@@ -674,8 +674,9 @@ of those straps over the rail and copies its via stack there, right after the
 grid is built (``flow/core/post_pdn.tcl``, ``flow/core/halo_vias.tcl``; 51 VDD
 and 40 VSS straps on the routed top of core_eco_2). The ECO script for the
 routed top calls the same procedure on databases floorplanned before that.
-The final top of this build (core_final_2) predates the change and does not
-have these vias.
+The final top of this build (core_final_3) has them; its static drop at
+sign-off is 1.87% on VDD and 1.38% on VSS (core_signoff_4), against 3.27% and
+2.33% on the earlier top without them (core_signoff_2).
 
 9 Clocking
 ==========
@@ -707,8 +708,10 @@ the port budgets and the repair read the tree's arrivals
 (``flow/core/post_cts.tcl``, ``flow/core/clock_split.tcl``). The ECO script
 for the routed top does the same for the flops whose slew still exceeds 50 ps
 at SS (296 buffers for 1,675 flops in core_eco_4, on a tree without the tree
-stage's split). The final top of this build (core_final_2) predates both and
-has none of these buffers.
+stage's split). The final top of this build (core_final_3) has the tree
+stage's split and none of the ECO's buffers; at sign-off 966 of its 14,736
+flop clock pins still exceed 60 ps at TT, up to 256.9 ps (core_signoff_4),
+against 1,349 and 395.3 ps on the earlier top (core_signoff_2).
 
 The ``pclk`` tree is small and serves only the APB slave and its synchronizers.
 

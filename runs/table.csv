@@ -74,3 +74,9 @@ ci_fa71d24,2026-12-22,fa71d24,both,CI from a clean clone (30 min 57 s),,,,,,,
 tile_signoff_6,2026-12-22,fa71d24,dfc_tile,sign-off run from an empty build folder (SIGNOFF PASS),18.61,,5.71,,,1490.7,
 core_route_3,2026-12-22,fa71d24,dfc_core,detailed route from core_grt_13's repeat: 0 violations (2 h 9 min),,,,,0,,
 core_final_3,2026-12-23,fa71d24,dfc_core,final stages and GDS (flow's report),-69.21,-4247.28,-0.12,,,80418.3,
+core_signoff_4,2026-12-23,4fa3d60,dfc_core,sign-off run (SIGNOFF OPEN; open: slack clocks electrical),-69.21,-4336,,,0,,
+flat_timing_2,2026-12-23,4fa3d60,both,flat timing across the hierarchy (SS and FF),-69.2,-4297.9,-2.5,,,,
+power_activity_3,2026-12-23,4fa3d60,dfc_core,gate-level activity on the final netlist,,,,,,,
+power_loads_2,2026-12-23,4fa3d60,dfc_core,standard-cell power of three loads at TT (ratios met),,,,,,,
+clock_report_2,2026-12-23,4fa3d60,dfc_core,clock insertion and spread (SS TT FF),,,,,,,
+ir_levels_2,2026-12-23,4fa3d60,both,IR drop of both levels added (met),,,,,,,

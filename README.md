@@ -13,32 +13,33 @@ the APB registers and twelve SRAM macros.
 ![Routed tile](runs/dfc_tile_final.png)
 
 The routed tile is shown above (tile_signoff_3). The top of this build
-(core_final_2), with the tiles, the SRAM spine and the pins, is in
+(core_final_3), with the tiles, the SRAM spine and the pins, is in
 [runs/dfc_core.png](runs/dfc_core.png).
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
-tile_signoff_4, rebuilt from an empty build folder at commit bf2c358, with
-the figures of tile_signoff_3). The top of this build is routed and has its
-GDS: global routing with repair ends with no overflow (core_grt_12),
-detailed routing with no violation in 1 h 45 min (core_route_2), and the
-final stage writes the GDS (core_final_2). The sign-off command's run on it
-(core_signoff_2, and core_signoff_3 with --record, which wrote the top's
-figures to runs/signoff.csv) passes placement, grid, macros, corners, parasitics,
-power, the bench, coverage, mutants, the SDC checks, routing, DRC, LVS and
-levels, and the netlist checks (equiv, rtl, structure, crossings,
-gatesim) pass, some apart from their own pending rows, now removed; it misses setup by 494.5 ps at SS (269 endpoints, the worst into an
-SRAM's write data), hold by 12.4 ps at FF (7 endpoints), the slew limit on
-221 pins, clock slew at TT on 1,349 flop clock pins, port skew at SS
-(63.1 ps against 44.45 ps) and the top's IR drop (3.27% on VDD, 2.33% on
-VSS, against 2%). Setup was lost in the global-route stage, whose last hold
-and electrical repairs took it from -93.0 ps to -476.5 ps (runs/core_grt_11.rst),
-on nets that the router sends around the east macro column. An ECO stage for
-the routed top is written and has twice run to a detailed route with no
-violation, but with 83 nets that the router's incremental mode left without
-guides, so it does not feed the final top yet (runs/core_eco_1.rst).
-The table below gives the state of each target; the open items are listed
-in `signoff/pending` and under "Open" below. The RTL is frozen at commit
-ab555d4 (`runs/rtl_freeze.rst`).
+tile_signoff_6, rebuilt from an empty build folder at commit fa71d24, with
+the figures of tile_signoff_3). The top of this build, from the same empty
+folder and commit, is routed and has its GDS: global routing with repair
+ends with no overflow (the stage repeated core_grt_13), detailed routing
+with no violation in 2 h 9 min (core_route_3), and the final stage writes
+the GDS (core_final_3). The sign-off command's run on it (core_signoff_4,
+with --record, which wrote the top's figures to runs/signoff.csv) ends
+SIGNOFF OPEN: 27 checks pass, and slack, clocks and electrical are open,
+each with its row in `signoff/pending`. It passes placement, grid, macros,
+corners, parasitics, power,
+IR drop (1.87% on VDD, 1.38% on VSS against 2%), the bench, coverage,
+mutants, the SDC checks, LVS, routing, DRC and levels, and the netlist
+checks (equiv, rtl, structure, crossings, gatesim); it misses setup by
+69.2 ps at SS (260 endpoints, the worst into an SRAM's write data), the
+slew limit on 110 pins at SS, clock slew at TT on 966 flop clock pins and
+port skew at SS (95.4 ps against 44.45 ps). Hold, output setup and the
+minimum pulse width are met at every corner. The previous top
+(core_final_2, core_signoff_2) missed setup by 494.5 ps, hold by 12.4 ps
+and the IR drop limit; the two builds differ by the flow changes of commit
+27e7777 (supply straps at the tile halos, split clock leaves, locked
+legalization in the global-route repairs). The table below gives the state
+of each target; the open items are listed in `signoff/pending` and under
+"Open" below. The RTL is frozen at commit ab555d4 (`runs/rtl_freeze.rst`).
 
 ## Targets against measured results
 
@@ -48,22 +49,22 @@ run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_3) | -494.5 ps at SS with extracted parasitics, 269 endpoints, -23.05 ns in all, the worst u_update.first_data[22] into an SRAM's write data; -288.9 ps at TT, -164.6 ps at FF; output setup -7.5 ps on upd_out_tag[8] (core_signoff_2). Flat timing across the hierarchy reads -495.9 ps (flat_timing_1) |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_3) | -12.4 ps at FF, 7 endpoints, in both modes; met at SS and TT (core_signoff_2); flat timing -12.4 ps (flat_timing_1) |
-| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_3) |
-| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_2); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_2) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | -69.2 ps at SS with extracted parasitics, 260 endpoints, -4.34 ns in all, the worst u_update.first_data[121] into an SRAM's write data; met at TT and FF; output setup met (core_signoff_4). Flat timing across the hierarchy reads -69.2 ps (flat_timing_2) |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | met at SS, TT and FF in both modes, worst +1.8 ps (core_signoff_4); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_2) |
+| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_4) |
+| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_4); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_3) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
-| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes on the final database (core_final_2) |
-| Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_final_2) |
-| Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_final_2) |
-| Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_final_2) |
-| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_3) | M7 blocked over 33.9% of the core (core_final_2, own check); global route on M2-M7 at 14.45% of derated tracks, no overflow (core_grt_12); detail-routed with no violation (core_route_2) |
-| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_3) | 3.27% VDD, 2.33% VSS at the 50 um bumps, against 2% (core_signoff_2); with the tile's, 3.70% VDD and 2.99% VSS against 3% (ir_levels_1) |
-| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.5%, half rate 56.8% of the workload's 155.8 mW, SRAMs left out (power_loads_1) |
-| Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_2) |
-| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 3.1% (core_final_2) |
+| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes on the final database (core_final_3) |
+| Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_final_3) |
+| Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_final_3) |
+| Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_final_3) |
+| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_6) | M7 blocked over 33.9% of the core (core_final_3, own check); global route with no overflow (core_grt_13, repeated in core_route_3's chain); detail-routed with no violation (core_route_3); `routing` passes (core_signoff_4) |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_6) | 1.87% VDD, 1.38% VSS at the 50 um bumps, against 2% (core_signoff_4); with the tile's, 2.31% VDD and 2.04% VSS against 3% (ir_levels_2) |
+| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.5%, half rate 56.8% of the workload's 155.9 mW, SRAMs left out, with the final netlist's own activity (power_loads_2) |
+| Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_3) |
+| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 2.9% (core_final_3) |
 | Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (tile_signoff_3) | |
-| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_3) | `drc` and `lvs` pass (core_signoff_2) |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_6) | `drc` and `lvs` pass (core_signoff_4) |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d) |
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -76,63 +77,46 @@ four (specification, section 11, and the design review).
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top misses setup by 494.5 ps at SS with extracted parasitics (269
-  endpoints, core_signoff_2). The global-route stage's setup repair had
-  reached -93.0 ps; its second hold pass and its last electrical repair,
-  each followed by legalization and incremental rerouting, took it to
-  -411.5 ps and -476.5 ps (core_grt_12), and detailed routing kept that.
-  The worst paths run through nets that cross the east macro column
-  (transposed and forward macros 3, 168 um tall, M1 to M4 blocked). In its
-  southern half 974 nets cross it, and only M6 runs across it, with about
-  1,000 free tracks there, so the router sends such nets around the column:
-  2-pin nets of 40 to 60 um half perimeter got 300 to 400 um of wire
-  (scratch probe on core_route_2's database, runs/core_eco_1.rst). A
-  horizontal channel through the macro columns or keeping the update and
-  collector logic on one side of them would remove the cause; neither is
-  done.
-- The flow now extends the supply straps at the tile halos in the floorplan
-  stage, splits clock leaves wider than 45 um in the tree stage, and locks
-  every unchanged cell while the global-route stage legalizes each repair.
-  From an empty build folder it reaches global route with setup -11.9 ps and
-  hold +20.0 ps (global-route parasitics, core_grt_13), against -476.5 ps
-  and -13.6 ps in core_grt_12. From an empty build folder at commit fa71d24
-  it was routed with no violation (core_route_3) and given its GDS
-  (core_final_3: the flow's own report reads setup -69.2 ps, hold -0.1 ps,
-  110 slew misses). The sign-off command's run on that layout had not ended
-  when this was written; the figures of record above are still
-  core_final_2's.
+- The top misses setup by 69.2 ps at SS with extracted parasitics (260
+  endpoints, -4.34 ns in all, core_signoff_4); TT and FF are met. By
+  group of paths (from the sign-off run's slack table at SS): the update
+  engine's assembly registers (`first_data`, `second_data`) into the write
+  data of forward macros 2 and 0 and transposed macros 2 and 0 (to
+  -69.2 ps, 106 endpoints); the collector's send index into its push data
+  (-47.3 ps, 21); the reset pipe into the APB counters (-42.8 ps, 45) and
+  into clock-gate enables of the sequencer's and link receiver's entries
+  (-28.6 ps and less, one each); the gradient beats into `upd_out_data`
+  (-30.8 ps); `upd_out_ready` into the two push output clock gates
+  (-27.7 ps and -22.9 ps); the gradient link's credit count
+  (-25.3 ps); and update port inputs into the beat registers (-16.9 ps
+  and less). The worst path runs from the update engine's clock-gated
+  branch through a hold buffer (HB4xp67, 154.6 ps at SS) and a chain of
+  placement buffers whose wires add 47 and 62 ps (core_final_3). Setup
+  read -11.9 ps with global-route parasitics (core_grt_13) and lost 57 ps
+  to the extracted ones.
 - The ECO stage for the routed top (`make core-eco`, `flow/core/eco.tcl`)
-  repairs with extracted parasitics, which read exactly sign-off's -494.5 ps
-  and -12.4 ps (core_eco_1). Its repair reaches -99.9 ps setup and +8.2 ps
-  hold with placement estimates for the changed nets, adds the missing
-  supply vias at the tile halos and puts the distant flops of 218 clock
-  leaves behind 296 buffers (core_eco_4). Its whole-top routing ended with
-  no violation in 1 h 31 min, but with unrouted nets that the check did not
-  name, and the database was not written (core_eco_4). The repeat
-  (core_eco_5) named them: 83 nets, 44 of them new clock leaves, to which
-  the router's incremental mode gave no guide. The stage now gives such a
-  net a guide box over its pins; that version has not run. The stage does
-  not feed the fill stage, so the final top of this build has none of its
+  has not run on this build's top. On core_final_2 its repair reached
+  -99.9 ps setup and +8.2 ps hold with placement estimates (core_eco_4),
+  and its whole-top routing twice ended with no violation but with nets
+  left unrouted: 83 nets, 44 of them new clock leaves, to which the
+  router's incremental mode gave no guide (core_eco_5). The stage now gives
+  such a net a guide box over its pins; that version has not run. The
+  stage does not feed the fill stage, so the final top has none of its
   changes.
-- The setup misses that the ECO's repair leaves are all in the update
-  engine: the enables of the two push output clock gates (-99.9 ps and
-  -36.4 ps), fed by `upd_out_ready` without an input register, and 17
-  assembly and skid registers fed by the update port (-41.4 to -3.5 ps).
-  They need a clock-side change or the input register that the interface
-  rules out (below).
-- The top's other misses at sign-off (core_signoff_2): hold -12.4 ps at FF
-  on 7 endpoints; 221 pins over the slew limit at SS (worst 1.116 ns) and 2
-  over their capacitance limit; clock slew at TT up to 395 ps on 1,349 of
-  14,736 flop clock pins, and the minimum pulse width missed by 15.8 ps on
-  8 of them; port-register skew 63.1 ps at SS against 44.45 ps; output
-  setup -7.5 ps on one update tag bit; and static IR drop 3.27% on VDD and
-  2.33% on VSS against 2%. The clock slew misses lie on 218 leaves whose
-  drivers are BUFx24: the link queue's entry clocks reach 12 to 14 flops
-  over 113 to 136 um, and the collector's and update engine's leaves cross
-  the east macro column. The worst drop lay on two rails of each supply next
-  to the halos of tiles 5, 7, 13 and 15, which had no via for 59 to 65 um,
-  because the grid generator left out vias whose cut crosses a halo's edge
-  (runs/core_eco_1.rst). The port skew misses were not analysed further.
+- The top's other misses at sign-off (core_signoff_4): 110 pins over the
+  slew limit at SS (worst 0.417 ns), 6 at TT and 3 at FF; clock slew at TT
+  up to 256.9 ps on 966 of 14,736 flop clock pins (1,349 pins and 395 ps
+  before the tree stage split the wide leaves); and port-register skew of
+  95.4 ps at SS against 44.45 ps, with 63 of 456 port registers over, the
+  latest `u_fwd_tx.link_valid` at 716.4 ps against a mean of 621.0 ps
+  (63.1 ps in core_signoff_2). The port skew misses were not analysed
+  further.
+- Flat timing across the hierarchy (flat_timing_2) reads hold -2.5 ps at FF
+  in both modes on a path from the top's weight registers into tile 4's
+  `input_weight[35]`, which the sign-off run through the tile's timing view
+  reads as met; it also reads setup -2.5 ps at SS on the credit hold path of
+  review finding R1 into tile 10's input clock-gate enable (hold there
+  +185.1 ps at FF). Both stand in `signoff/pending` under `flat_timing`.
 - The push skid register's clock comes late through the tree hook's skew
   buffers, so its hold and setup windows conflict: the global-route stage's
   last hold pass put an HB4 delay cell on the D pin of `skid_data[104]`,
