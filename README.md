@@ -84,8 +84,8 @@ Each miss stands in `signoff/pending` with its figure. In short:
   data of forward macros 2 and 0 and transposed macros 2 and 0 (to
   -69.2 ps, 106 endpoints); the collector's send index into its push data
   (-47.3 ps, 21); the reset pipe into the APB counters (-42.8 ps, 45) and
-  into clock-gate enables of the sequencer's and link receiver's entries
-  (-28.6 ps and less, one each); the gradient beats into `upd_out_data`
+  into the clock-gate enables of 55 entries of the sequencer and the
+  gradient receiver (-28.6 ps and less); the gradient beats into `upd_out_data`
   (-30.8 ps); `upd_out_ready` into the two push output clock gates
   (-27.7 ps and -22.9 ps); the gradient link's credit count
   (-25.3 ps); and update port inputs into the beat registers (-16.9 ps
@@ -133,7 +133,8 @@ Each miss stands in `signoff/pending` with its figure. In short:
 - `upd_out_ready` reaches two clock-gate enables without an input register,
   because a registered ready would break the valid/ready rule with registered
   outputs (doc/links.rst). The layout skews those two gates' clocks to meet it
-  (specification, section 9.1).
+  (specification, section 9.1); in core_signoff_4 they still miss by 27.7 ps
+  and 22.9 ps.
 - Surviving mutants whose effect cannot reach the ports are listed with their
   reasons in doc/verification.rst.
 - The tile's `test_mode` input is declared for the scan interface and not read
@@ -174,8 +175,8 @@ global placement; the floorplan and scan check on the placed tile, and once on
 a deliberately broken database that it must fail; the clock-gating and SLVT
 check on the placed tile and on a broken copy; and `signoff run --early` on
 the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
-run from a clean clone of commit 9e203fe with an empty HOME took 28 minutes
-on this machine (ci_9e203fe).
+run from a clean clone of commit fa71d24 with an empty HOME took 31 minutes
+on this machine (ci_fa71d24).
 
 ## Other targets
 
