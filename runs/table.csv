@@ -80,3 +80,4 @@ power_activity_3,2026-12-23,4fa3d60,dfc_core,gate-level activity on the final ne
 power_loads_2,2026-12-23,4fa3d60,dfc_core,standard-cell power of three loads at TT (ratios met),,,,,,,
 clock_report_2,2026-12-23,4fa3d60,dfc_core,clock insertion and spread (SS TT FF),,,,,,,
 ir_levels_2,2026-12-23,4fa3d60,both,IR drop of both levels added (met),,,,,,,
+ci_2058427,2026-12-23,2058427,both,CI from a clean clone at the end of the session (26 min 38 s),,,,,,,
