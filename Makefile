@@ -72,14 +72,18 @@ all:
 # Every level is rebuilt to GDS and views, the sign-off command runs on the
 # tile and then on the top, and the project's own checks run on the final
 # databases. A failing step does not stop the ones after it; the list of
-# failed steps is printed at the end and fails the target.
-SIGNOFF_STEPS = tile-final tile-views signoff-tile \
-                core-final core-views signoff-core \
-                tile-check-final core-check-final mix-tile-final mix-core-final \
-                scan-flush reset-four-state flat-timing power-activity power-loads \
-                clock-report ir-levels \
-                scan-flush-fault reset-four-state-fault flat-timing-fault power-loads-fault \
-                clock-report-fault ir-levels-fault
+# failed steps is printed at the end and fails the target. The parts of a
+# step joined by '+' read the same inputs, write apart and run side by
+# side in one make: the tile's sign-off beside the top's ECO and final
+# stages, the top's sign-off beside the checks and simulations that read
+# only the final netlist and database, and then the reports that read the
+# sign-off run's netlist, parasitics and drop.
+SIGNOFF_STEPS = tile-final tile-views \
+                signoff-tile+core-final \
+                core-views \
+                signoff-core+tile-check-final+core-check-final+mix-tile-final+mix-core-final+scan-flush+reset-four-state+power-activity+scan-flush-fault+reset-four-state-fault \
+                flat-timing+power-loads+clock-report+ir-levels+flat-timing-fault+power-loads-fault+clock-report-fault+ir-levels-fault
+SIGNOFF_SIDE_JOBS ?= 4
 
 .PHONY: signoff signoff-tile signoff-core tile-check-final core-check-final mix-tile-final mix-core-final
 
@@ -87,7 +91,7 @@ signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory -k -j $(SIGNOFF_SIDE_JOBS) $$(echo $$step | tr + ' ') || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"

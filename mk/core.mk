@@ -36,7 +36,7 @@ CORE_ORFS_VARS := DESIGN_CONFIG=$(CORE_FLOW)/config.mk \
                   SDC_FILE=$(CORE_SDC) \
                   DONT_USE_CELLS='$(DONT_USE_ON_COMMAND_LINE)'
 
-CORE_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(CORE_ORFS_VARS)
+CORE_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile $(CORE_ORFS_VARS)
 CORE_ORFS_KEY := $(subst $(REPO_DIR),.,$(subst ',,$(CORE_ORFS_VARS)))
 
 # ----------------------------------------------------------------------------
@@ -176,6 +176,7 @@ CORE_ECO_INPUTS = $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/halo_vias.tcl $(CORE_FLOW)/c
                   $(CORE_FLOW)/global_route.tcl $(CORE_SETTINGS)
 CORE_ECO_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                   ECO_IN=5_2_route_drt.odb \
+                  ECO_SPEF=5_2_route_drt.spef \
                   ECO_OUT=5_2_route_eco.odb \
                   ECO_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/global_route.tcl \
                   ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) \
@@ -190,7 +191,26 @@ CORE_ECO_KEY = $(CORE_ECO_VARS)
 .PHONY: core-eco
 core-eco: $(CORE_RESULTS)/5_2_route_eco.odb
 
-$(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STAMPS)/eco.sum
+# The routed database's parasitics, extracted in a session that writes no
+# database (extract.tcl gives the reason).
+CORE_EXTRACT_INPUTS = $(CORE_FLOW)/extract.tcl $(CORE_SETTINGS)
+CORE_EXTRACT_VARS   = NUM_CORES=$(CORE_CORES) \
+                      ECO_IN=5_2_route_drt.odb \
+                      EXTRACT_OUT=5_2_route_drt.spef \
+                      RUN_SCRIPT=$(CORE_FLOW)/extract.tcl \
+                      RUN_LOG_NAME_STEM=5_2_extract
+CORE_EXTRACT_KEY = $(CORE_EXTRACT_VARS)
+
+$(CORE_RESULTS)/5_2_route_drt.spef: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STAMPS)/extract.sum
+	rm -f $@
+	$(CORE_ORFS) $(CORE_EXTRACT_VARS) run
+	test -f $@
+
+# The flow's run target pipes the tool through tee, which hides its exit
+# status, so the result is removed first and must exist afterwards.
+$(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_RESULTS)/5_2_route_drt.spef \
+                                   $(CORE_STAMPS)/eco.sum
+	rm -f $@
 	$(CORE_ORFS) $(CORE_ECO_VARS) run
 	test -f $@
 
@@ -214,7 +234,7 @@ CORE_VT_HOLD_GUARD   := 5
 CORE_VT_SETUP_TARGET := 10
 CORE_VT_INPUTS = $(CORE_FLOW)/eco_vt.tcl $(CORE_FLOW)/eco_vt_apply.tcl $(CORE_SETTINGS)
 CORE_VT_VARS   = NUM_CORES=$(CORE_CORES) \
-                 ECO_IN=5_2_route_drt.odb \
+                 ECO_IN=5_2_route_eco.odb \
                  ECO_OUT=5_2_route_vt.odb \
                  ECO_HOLD_GUARD=$(CORE_VT_HOLD_GUARD) \
                  ECO_SETUP_TARGET=$(CORE_VT_SETUP_TARGET) \
@@ -230,7 +250,7 @@ core-vt: $(CORE_RESULTS)/5_2_route_vt.odb
 # first session decides the swaps with extracted parasitics and lists them;
 # the second makes them on the untouched routed database (eco_vt.tcl gives
 # the reason).
-$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STAMPS)/vt.sum
+$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMPS)/vt.sum
 	rm -f $@ $(CORE_RESULTS)/5_2_route_vt_masters.txt
 	$(CORE_ORFS) $(CORE_VT_VARS) run
 	test -f $(CORE_RESULTS)/5_2_route_vt_masters.txt
@@ -238,8 +258,8 @@ $(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STAMP
 	test -f $@
 
 # The fill stage reads the threshold-voltage ECO's database under the
-# flow's name. The physical ECO above (core-eco) does not feed it: no run
-# of that stage has ended routed so far (runs/core_eco_1.rst).
+# flow's name. The threshold-voltage ECO runs on the physical ECO's routed
+# database.
 $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route_vt.odb
 	cp $< $(CORE_RESULTS)/5_2_route.odb
 	$(CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

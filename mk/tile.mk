@@ -31,7 +31,7 @@ TILE_ORFS_VARS := DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
                   NUM_CORES=$(TILE_CORES) \
                   DONT_USE_CELLS='$(DONT_USE_ON_COMMAND_LINE)'
 
-TILE_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TILE_ORFS_VARS)
+TILE_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile $(TILE_ORFS_VARS)
 TILE_ORFS_KEY := $(subst $(REPO_DIR),.,$(subst ',,$(TILE_ORFS_VARS)))
 
 # ----------------------------------------------------------------------------

@@ -43,17 +43,15 @@ set new_shapes [extend_halo_straps]
 # ----------------------------------------------------------------------------
 
 # The placement estimate is the source of parasitics for the nets that the
-# repair creates or changes; every other net keeps the extracted ones.
+# repair creates or changes; every other net keeps the extracted ones, which
+# extract.tcl wrote from the same database in a session of its own (that
+# script gives the reason). One set of extraction rules serves both corners.
+# Each corner reads the file, so that the fast corner does not keep the
+# first corner's annotation.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set stage [file rootname $::env(ECO_OUT)]
-set spef $::env(RESULTS_DIR)/[file rootname $::env(ECO_IN)].spef
-write_spef $spef
-# One set of extraction rules serves both corners. Each corner reads the
-# file, so that the fast corner does not keep the first corner's annotation.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 eco_slack "before repair"
 
@@ -319,6 +317,9 @@ if {![$block designIsRouted 1]} {
 # Extracted parasitics after routing
 # ----------------------------------------------------------------------------
 
+# The database is written already, so this session's extraction reaches
+# no result but the report below.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/${stage}.spef
 write_spef $spef
