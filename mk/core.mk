@@ -234,7 +234,7 @@ CORE_VT_HOLD_GUARD   := 5
 CORE_VT_SETUP_TARGET := 10
 CORE_VT_INPUTS = $(CORE_FLOW)/eco_vt.tcl $(CORE_FLOW)/eco_vt_apply.tcl $(CORE_SETTINGS)
 CORE_VT_VARS   = NUM_CORES=$(CORE_CORES) \
-                 ECO_IN=5_2_route_eco.odb \
+                 ECO_IN=5_2_route_drt.odb \
                  ECO_OUT=5_2_route_vt.odb \
                  ECO_HOLD_GUARD=$(CORE_VT_HOLD_GUARD) \
                  ECO_SETUP_TARGET=$(CORE_VT_SETUP_TARGET) \
@@ -250,7 +250,7 @@ core-vt: $(CORE_RESULTS)/5_2_route_vt.odb
 # first session decides the swaps with extracted parasitics and lists them;
 # the second makes them on the untouched routed database (eco_vt.tcl gives
 # the reason).
-$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMPS)/vt.sum
+$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STAMPS)/vt.sum
 	rm -f $@ $(CORE_RESULTS)/5_2_route_vt_masters.txt
 	$(CORE_ORFS) $(CORE_VT_VARS) run
 	test -f $(CORE_RESULTS)/5_2_route_vt_masters.txt
@@ -258,8 +258,9 @@ $(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMP
 	test -f $@
 
 # The fill stage reads the threshold-voltage ECO's database under the
-# flow's name. The threshold-voltage ECO runs on the physical ECO's routed
-# database.
+# flow's name. The physical ECO above (core-eco) does not feed it: its one
+# routed result so far met no timing after routing (core_eco_6,
+# runs/core_eco_1.rst, section 11).
 $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route_vt.odb
 	cp $< $(CORE_RESULTS)/5_2_route.odb
 	$(CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

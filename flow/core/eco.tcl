@@ -329,7 +329,7 @@ foreach corner $::env(CORNERS) {
 eco_slack "after routing, extracted"
 set over 0
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[regexp {^(DFF|SDF)} [[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]
+  if {[regexp {^(DFF|SDF)} [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]
       && [get_property $pin slew_max] > 60} {
     incr over
   }
