@@ -260,7 +260,7 @@ $(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STAMP
 # The fill stage reads the threshold-voltage ECO's database under the
 # flow's name. The physical ECO above (core-eco) does not feed it: its one
 # routed result so far met no timing after routing (core_eco_6,
-# runs/core_eco_1.rst, section 11).
+# runs/core_eco_1.rst, section 10).
 $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route_vt.odb
 	cp $< $(CORE_RESULTS)/5_2_route.odb
 	$(CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,5 +1,5 @@
 =================================================
-core_eco_1 to core_eco_5: trials of the top's ECO
+core_eco_1 to core_eco_6: trials of the top's ECO
 =================================================
 
 1 Runs
@@ -187,10 +187,67 @@ M5, ahead of detailed routing. That version has not run: a run of the
 stage takes 1 h 50 min, which did not fit in the session after this
 finding.
 
-10 Not checked
+10 Routed with guide boxes, timing lost (core_eco_6)
+===================================================
+
+``make signoff`` at commit 490dba3 ran the stage as part of its
+``core-final`` step, on twelve threads, on core_route_3's detailed-router
+database (``5_2_route_drt.odb``) with parasitics extracted from it in a
+session of its own (``flow/core/extract.tcl``). The log is the make run's
+own (``make_signoff_1.log`` in the build's log folder). Repair, with
+extracted parasitics for the kept nets and placement estimates for the
+changed ones::
+
+    ECO slack before repair:
+    worst slack max -69.21
+    worst slack min 1.76
+    Clock leaves: 1274 flop clock pins on 155 leaves moved behind 177 buffers
+    ECO slack after repair, placement estimate for changed nets:
+    worst slack max -17.99
+    worst slack min 8.09
+    ECO: 466 new or resized cells, 627 nets with changed pins, 2 nets near
+    new supply shapes, 965 nets get new guides
+    ECO: 40 nets without guides given guides over their pins
+
+After repair, 13 pins were still over the 320 ps slew limit with the
+extracted parasitics (worst ``hold47188/A`` at 368.0 ps): the slew repair
+sizes by its placement estimate, which read those nets as within the limit.
+
+Detailed routing ended with no violation after 7 iterations (25,209,
+3,075, 1,778, 63, 14, 14, 0) in 1 h 45 min, 33.8 GB peak, 1,095,855 um of
+wire, and every net was routed: the guide boxes over the pins of the nets
+that the incremental mode left without guides (section 9) served. The
+stage's extraction after routing then read::
+
+    ECO slack after routing, extracted:
+    worst slack max -221.81
+    worst slack min -130.15
+    tns max -12162.88
+    tns min -3799.42
+
+The worst setup paths end on the write data of the first forward and
+transposed weight SRAMs (``u_weight_path.u_forward[0].u_macro/wd_in[89]``,
+-221.8 ps), and the worst hold paths on the update engine's
+``first_data`` registers (-130.2 ps), whose clocks come through the new
+leaf buffers. The slew limit was missed on more pins than before, up to
+768.6 ps, among them the input of the leaf buffer ``clock_split_15648095``
+(646.4 ps), whose net ``clknet_4_15_0_u_update.first_clk`` has 3 pins in a
+box of 42 by 51 um and 154 route guides (scratch probe of the routed
+database). The stage then stopped on a bracket too many in its last
+check, after its database had been written under the name
+``5_2_route_eco_unchecked.odb``; the make run's next step started the stage
+again, and that run was stopped.
+
+The result is not used: the threshold-voltage ECO reads the detailed
+router's database again (commit fc56799), and the final top is the one of
+core_final_6. The causes of the lost timing were not analysed beyond the
+lines above; a next round needs the repair to see the routed clock leaves,
+for example by routing the new leaves before the hold repair.
+
+11 Not checked
 ==============
 
-No trial reached a routed database that passes the stage's check, so none
-gave routed or signed-off figures, and none of the stage's changes is in
-the final top of this build. The rail check of section 4 counts vias on the rails;
+Only core_eco_6 reached a routed database, and it lost timing; no trial
+was signed off, and none of the stage's changes is in the final top of
+this build. The rail check of section 4 counts vias on the rails;
 the drop itself is the sign-off run's.

@@ -100,3 +100,9 @@ power_loads_3,2026-12-23,5211652,dfc_core,standard-cell power of three loads at 
 clock_report_3,2026-12-23,5211652,dfc_core,clock insertion and spread (SS TT FF),,,,,,,
 ir_levels_3,2026-12-23,5211652,both,IR drop of both levels added (met: 2.31% and 2.04%),,,,,,,
 ci_8b60631,2026-12-23,8b60631,both,CI from a clean clone late in the session (29 min 31 s; f5e3aae also passed in 29 min 25 s),,,,,,,
+core_eco_6,2026-12-23,490dba3,dfc_core,ECO routed every net (0 violations; 1 h 45 min) but timing after routing -221.8 setup / -130.2 hold; not used,-221.8,-12162.9,-130.2,,0,,
+ci_490dba3,2026-12-23,490dba3,both,CI from a clean clone beside the ECO run (36 min 11 s),,,,,,,
+make_signoff_1,2026-12-23,490dba3,both,make signoff with the physical ECO feeding the final stage: stopped after core_eco_6 lost timing,,,,,,,
+tile_signoff_7,2026-12-23,fc56799,dfc_tile,sign-off in make_signoff_2: SIGNOFF PASS (28 passed),18.61,,5.71,,,1490.7,
+core_signoff_9,2026-12-23,fc56799,dfc_core,sign-off in make_signoff_2: SIGNOFF OPEN (29 passed; clocks and electrical open); figures as core_signoff_8,4.9,0,1.8,,0,12685.9,80214
+make_signoff_2,2026-12-23,fc56799,both,make signoff as one command (1 h 57 min; no stage rebuilt; own checks and faults ran; flat timing step failed),,,,,,,

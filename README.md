@@ -28,6 +28,9 @@ the final stage, which writes the GDS (core_final_6). The sign-off
 command's run on it (core_signoff_8, with --record, which wrote the top's
 figures to runs/signoff.csv) ends SIGNOFF OPEN: 28 checks pass, and only
 clocks and electrical are open, each with its row in `signoff/pending`.
+`make signoff`, run as one command (make_signoff_2), repeated the tile's
+SIGNOFF PASS and the top's figures to the last digit (core_signoff_9, 29
+checks passed with the record check), and the own checks' figures below.
 Setup is met at every corner (+4.9 ps at SS, against -69.2 ps before the
 ECO in core_signoff_4), hold at every corner in both modes (+1.8 ps), and
 output setup and the minimum pulse width; IR drop, DRC, LVS, routing,
@@ -86,7 +89,16 @@ Each miss stands in `signoff/pending` with its figure. In short:
   44.45 ps, with 44 of 456 port registers over, the latest
   `u_fwd_tx.link_valid` at 716.4 ps against a mean of 618.7 ps (95.4 ps
   and 63 registers before the ECO). Both clock misses need changes to the
-  tree; the port skew misses were not analysed further.
+  tree. A scratch probe of the final top at SS, with sign-off's
+  parasitics, took the registers on timing paths from the input ports and
+  to the output ports (456, as sign-off counts, though their mean arrival
+  is 13 ps under sign-off's, so the two sets are not quite the same); its
+  latest are the links' control registers near the west and east edges
+  (`u_fwd_tx.link_valid`, `u_grad_rx.in_valid` and `link_credit`,
+  `u_fwd_tx.credit_in`, `u_fwd_rx.in_valid` and `link_credit`, 65 to 110
+  ps after the probe's mean), on leaves at the ends of the register tree.
+  Balancing them needs the tree built with the port registers as one
+  group; that has not been done.
 - The threshold-voltage ECO (`make core-vt`) met setup without changing a
   wire: 1,755 cells swapped, 79 of them clock gates whose enables missed
   setup, SLVT from 2.9% to 5.1% of cells (core_eco_vt_5). Its hold guard
@@ -98,12 +110,15 @@ Each miss stands in `signoff/pending` with its figure. In short:
   that corner's own mean clock arrival; the stage's 10 ps target covers
   that.
 - The physical ECO stage for the routed top (`make core-eco`,
-  `flow/core/eco.tcl`: clock leaves split, slew repair, whole-top routing)
-  has not run on this build's top and does not feed the final stage. On an
-  earlier top its whole-top routing twice ended with no violation but with
-  83 nets unrouted, to which the router's incremental mode gave no guide
-  (core_eco_5); the stage now gives such a net a guide box over its pins,
-  and that version has not run.
+  `flow/core/eco.tcl`: clock leaves split, slew and timing repair,
+  whole-top routing) ran once on this build's top (core_eco_6): every net
+  was routed with no violation in 1 h 45 min, but with extracted parasitics
+  setup fell to -221.8 ps and hold to -130.2 ps, and the slew limit was
+  missed by more, since the repair judged the new clock leaves and the
+  changed nets by placement estimates and their routes came out slower.
+  The result is not used and the stage does not feed the final stage
+  (runs/core_eco_1.rst, section 10). Its slew repair also left 13 pins over
+  the limit before routing, because it sizes by the placement estimate.
 - Flat timing across the hierarchy (flat_timing_3) reads setup -2.5 ps at
   SS on the credit hold path of review finding R1 from `u_sequencer.hold`
   into tile 10's input clock-gate enable (and -1.9 ps into a lane's addend
@@ -112,11 +127,19 @@ Each miss stands in `signoff/pending` with its figure. In short:
   tile's timing view reads both as met; the flat run reads the tile's
   inside from its netlist and SPEF. Both stand in `signoff/pending` under
   `flat_timing`.
-- `make signoff` has not been run as one command from end to end. Its steps
-  were run one by one: every stage from an empty build folder at commit
-  fa71d24, and since then the stages that changed, on the cached build
-  (the threshold-voltage ECO, the final stage, the views, sign-off and the
-  own checks of this build).
+- `make signoff` ran as one command from end to end (make_signoff_2,
+  commit fc56799, 1 h 57 min, runs/make_signoff_2.rst), on the build
+  folder of the earlier runs: the content of every stage's inputs was
+  unchanged, so it rebuilt no stage, and its tile-final, tile-views,
+  core-final and core-views steps found their results in place. It ran the
+  sign-off command on both levels (tile_signoff_7: SIGNOFF PASS;
+  core_signoff_9: SIGNOFF OPEN with core_signoff_8's figures) and every own
+  check and fault run, and ended listing flat timing's step as failed. The
+  sign-off command's exit status does not count SIGNOFF OPEN as a failure,
+  so that list does not name the top's sign-off step; its SIGNOFF line
+  does. The stages were last built from an empty build folder at commit
+  fa71d24, and those that changed since on the cached build; a run of
+  `make signoff` from an empty build folder has not been made.
 - The push skid register's clock comes late through the tree hook's skew
   buffers, so its hold and setup windows conflict: the global-route stage's
   last hold pass put an HB4 delay cell on the D pin of `skid_data[104]`,
