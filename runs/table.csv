@@ -106,3 +106,4 @@ make_signoff_1,2026-12-23,490dba3,both,make signoff with the physical ECO feedin
 tile_signoff_7,2026-12-23,fc56799,dfc_tile,sign-off in make_signoff_2: SIGNOFF PASS (28 passed),18.61,,5.71,,,1490.7,
 core_signoff_9,2026-12-23,fc56799,dfc_core,sign-off in make_signoff_2: SIGNOFF OPEN (29 passed; clocks and electrical open); figures as core_signoff_8,4.9,0,1.8,,0,12685.9,80214
 make_signoff_2,2026-12-23,fc56799,both,make signoff as one command (1 h 57 min; no stage rebuilt; own checks and faults ran; flat timing step failed),,,,,,,
+ci_aa3e1ed,2026-12-23,aa3e1ed,both,CI from a clean clone of the head after make_signoff_2 (27 min 27 s),,,,,,,
