@@ -68,7 +68,19 @@ run's commit and the records are in `runs/`.
 | SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 5.1% after the ECO (core_final_6, core_reports_3) |
 | Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (tile_signoff_3) | |
 | DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_6) | `drc` and `lvs` pass (core_signoff_8) |
+| Slew and capacitance limits (sign-off `electrical`) | Liberty's and the SDC's, 0.32 ns slew | met (tile_signoff_6) | **open**: 15 pins over at SS (worst 0.380 ns), 5 at TT, 3 at FF; capacitance met (core_signoff_8, repeated by core_signoff_9) |
+| Clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | met (tile_signoff_6) | **open**: 257.9 ps, 966 of 14,736 flop clock pins over (core_signoff_8, core_signoff_9) |
+| Port-register skew (sign-off `clocks`) | within 5% of the period (44.45 ps) of the mean, every corner | met (tile_signoff_6) | **open**: 97.7 ps at SS (44 of 456 over), 76.3 ps at TT, 65.5 ps at FF (core_signoff_8, core_signoff_9) |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d) |
+
+Commits of the runs named above (from `runs/table.csv`): tile_signoff_6
+and core_route_3 at fa71d24; tile_signoff_3 at ec3d665; tile_checks_1 at
+ae35d60; core_grt_13 at b2082b1 with uncommitted changes (the row says so);
+core_signoff_4 at 4fa3d60; core_final_6, core_eco_vt_5, core_signoff_8,
+core_reports_3, flat_timing_3, power_loads_3 and ir_levels_3 at 5211652;
+core_signoff_9 and tile_signoff_7 (make_signoff_2) at fc56799; ci_fc7139d
+at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
 41,524 in the top: tile_synth_1, core_synth_1), against the specification's
