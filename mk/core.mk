@@ -159,19 +159,24 @@ $(CORE_RESULTS)/5_2_route_drt.odb: $(CORE_RESULTS)/5_1_grt.odb
 # ECO on the routed top
 # ----------------------------------------------------------------------------
 
-# eco.tcl on the routed top, with extracted parasitics: supply vias at the
-# tile halos, the clock leaves' distant flops behind buffers, then repair of
-# slew, capacitance, hold and setup, and routing again. With extracted
-# parasitics the stage read exactly sign-off's -494.5 ps and -12.4 ps
-# (core_eco_1), so the hold margin is small. The setup margin covers the
-# routes of the changed nets, which the repair sees as placement estimates.
-# Detailed routing runs on the whole top, on the detailed router's threads.
-CORE_ECO_HOLD_MARGIN  := 8
+# eco.tcl on the routed top, with extracted parasitics. The stage mends
+# the nets over the slew limit (core_signoff_9: 15 pins at SS, worst
+# 0.3798 ns against 0.32, on nets whose drivers the threshold-voltage ECO
+# could not swap): repair_design first, then a buffer at the driver of each
+# net still over CORE_ECO_DRIVER_SLEW by the extracted parasitics, which
+# the repair's placement estimate misses (eco.tcl). It then repairs hold
+# to a small margin, since a resized driver is faster, and routes again
+# only the nets whose pins changed or
+# moved; every other net keeps the detailed router's wires. Setup is left
+# to the threshold-voltage ECO, which follows and changes no wire. With
+# extracted parasitics the stage read exactly sign-off's -494.5 ps and
+# -12.4 ps (core_eco_1). The clock leaves are left alone: the stage's
+# leaf split with a whole-top route lost 221.8 ps of setup and 130.2 ps of
+# hold after routing (core_eco_6, runs/core_eco_1.rst, section 10).
+CORE_ECO_HOLD_MARGIN  := 3
+# 20 ps under the 320 ps limit, for the new routes
+CORE_ECO_DRIVER_SLEW  := 300
 CORE_ECO_SETUP_MARGIN := 20
-# 50 ps at SS against the 60 ps limit at TT: the slew on these leaves comes
-# from the wire, which is nearly the same at both corners (395.3 ps at TT in
-# core_signoff_2, 398.4 ps at SS on the same pin).
-CORE_ECO_CLOCK_SLEW   := 50
 CORE_ECO_INPUTS = $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/halo_vias.tcl $(CORE_FLOW)/clock_split.tcl \
                   $(CORE_FLOW)/global_route.tcl $(CORE_SETTINGS)
 CORE_ECO_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
@@ -181,7 +186,10 @@ CORE_ECO_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                   ECO_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/global_route.tcl \
                   ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) \
                   ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) \
-                  ECO_CLOCK_SLEW=$(CORE_ECO_CLOCK_SLEW) \
+                  ECO_REPAIR='design drivers hold' \
+                  ECO_DRIVER_SLEW=$(CORE_ECO_DRIVER_SLEW) \
+                  ECO_DRIVER_BUFFER=BUFx12f_ASAP7_75t_SL \
+                  ECO_REROUTE=changed \
                   ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
                   ECO_DRT_ARGS='-droute_end_iter 64' \
                   RUN_SCRIPT=$(CORE_FLOW)/eco.tcl \
@@ -234,7 +242,7 @@ CORE_VT_HOLD_GUARD   := 5
 CORE_VT_SETUP_TARGET := 10
 CORE_VT_INPUTS = $(CORE_FLOW)/eco_vt.tcl $(CORE_FLOW)/eco_vt_apply.tcl $(CORE_SETTINGS)
 CORE_VT_VARS   = NUM_CORES=$(CORE_CORES) \
-                 ECO_IN=5_2_route_drt.odb \
+                 ECO_IN=5_2_route_eco.odb \
                  ECO_OUT=5_2_route_vt.odb \
                  ECO_HOLD_GUARD=$(CORE_VT_HOLD_GUARD) \
                  ECO_SETUP_TARGET=$(CORE_VT_SETUP_TARGET) \
@@ -250,7 +258,7 @@ core-vt: $(CORE_RESULTS)/5_2_route_vt.odb
 # first session decides the swaps with extracted parasitics and lists them;
 # the second makes them on the untouched routed database (eco_vt.tcl gives
 # the reason).
-$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STAMPS)/vt.sum
+$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMPS)/vt.sum
 	rm -f $@ $(CORE_RESULTS)/5_2_route_vt_masters.txt
 	$(CORE_ORFS) $(CORE_VT_VARS) run
 	test -f $(CORE_RESULTS)/5_2_route_vt_masters.txt
@@ -258,9 +266,8 @@ $(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STAMP
 	test -f $@
 
 # The fill stage reads the threshold-voltage ECO's database under the
-# flow's name. The physical ECO above (core-eco) does not feed it: its one
-# routed result so far met no timing after routing (core_eco_6,
-# runs/core_eco_1.rst, section 10).
+# flow's name; the chain is detailed route, physical ECO (slew repair),
+# threshold-voltage ECO, fill.
 $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route_vt.odb
 	cp $< $(CORE_RESULTS)/5_2_route.odb
 	$(CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -109,12 +109,85 @@ split_clock_leaves $slow_pins 30.0 $::env(ECO_CLOCK_BUFFER) clock_split
 # nets that the repair changes are marked for the router afterwards.
 # The margins leave room for the routes of the new nets, which are longer
 # than the placement estimate where the spine's M6 is crowded.
+# ECO_REPAIR names the passes in order: design (slew and capacitance),
+# drivers (below), hold, setup. Without it, design, hold, setup and hold
+# run.
+#
+# repair_design judges each net by the placement estimate, and the
+# routes of the nets left over the slew limit are three to six times as
+# long as their pins' bounding box (scratch probe on the detailed router's
+# database: 134 um of wire for 48 um, 184 um for 33 um), which the
+# estimate does not see; the drivers of most of them are scan flops,
+# whose only size is x1. The pass 'drivers' reads each signal net's load
+# slews from the extracted parasitics and puts a buffer (ECO_DRIVER_BUFFER)
+# at the driver of every net whose worst load is over ECO_DRIVER_SLEW ps,
+# so that the long route is driven by the buffer.
+proc buffer_slow_drivers {} {
+  set block [ord::get_db_block]
+  set limit $::env(ECO_DRIVER_SLEW)
+  set cell  [lindex [get_lib_cells */$::env(ECO_DRIVER_BUFFER)] 0]
+  set slow [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set name [get_full_name $net]
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {![dict exists $slow $name] || [dict get $slow $name] < $slew} {
+      dict set slow $name $slew
+    }
+  }
+  set inserted 0
+  dict for {name slew} $slow {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      puts "ECO: net $name over the slew limit ($slew ps) has no standard-cell driver; left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set dbu [$block getDbUnitsPerMicron]
+    # Without its own names, insert_buffer stopped with a segmentation
+    # fault in naming the new instance (scratch test on the tile).
+    insert_buffer -buffer_cell $cell -net [get_nets $name] \
+      -buffer_name eco_driver_$inserted -net_name eco_driver_net_$inserted \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "ECO: buffer at the driver [[$driver getInst] getName] of $name (worst load slew $slew ps)"
+    incr inserted
+  }
+  puts "ECO: $inserted buffers at drivers of nets over $limit ps"
+}
 unset_dont_use [get_lib_cells */HB*]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-eco_slack "after repair, placement estimate for changed nets"
+set passes {design hold setup hold}
+if {[info exists ::env(ECO_REPAIR)]} {
+  set passes $::env(ECO_REPAIR)
+}
+foreach pass $passes {
+  switch -- $pass {
+    design { repair_design -slew_margin 10 -cap_margin 10 -verbose }
+    hold   { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose }
+    setup  { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose }
+    drivers { buffer_slow_drivers }
+    default { error "ECO: unknown repair pass $pass" }
+  }
+  eco_slack "after repair pass $pass"
+}
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -182,6 +255,59 @@ foreach net [$block getNets] {
   }
 }
 
+# Neighbours: an untouched cell beside a new or moved one can lose the
+# access point of a pin whose wire is kept, and the detailed router then
+# stops (DRT-1231, core_eco_8: a flop's D pin, 12 minutes into the first
+# iteration). The signal nets of every cell within 1 um across and one
+# row up or down of a new, resized or moved cell lose their wires, and are
+# routed again on their own guides. Clock nets keep theirs, so that no
+# clock arrival changes; the retry below catches what this misses.
+set neighbour_nets [dict create]
+set touched_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set touched 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    set touched [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+  }
+  if {$touched} {
+    set box [$inst getBBox]
+    lappend touched_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - round(0.27 * $dbu)}] \
+                                [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + round(0.27 * $dbu)}]]
+  }
+}
+set nbin [expr {5 * $dbu}]
+set ngrid [dict create]
+foreach box $touched_boxes {
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $nbin}]} {$i <= $x1 / $nbin} {incr i} {
+    for {set j [expr {$y0 / $nbin}]} {$j <= $y1 / $nbin} {incr j} {
+      dict lappend ngrid $i,$j $box
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key [expr {(([$box xMin] + [$box xMax]) / 2) / $nbin}],[expr {(([$box yMin] + [$box yMax]) / 2) / $nbin}]
+  if {![dict exists $ngrid $key]} {
+    continue
+  }
+  foreach t [dict get $ngrid $key] {
+    lassign $t x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set neighbour_nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+puts "ECO: [dict size $neighbour_nets] nets of cells beside changed cells lose their wires"
+
 set bin   [expr {5 * $dbu}]
 set bloat [expr {round(0.1 * $dbu)}]
 set grid [dict create]
@@ -245,17 +371,31 @@ puts "ECO: $changed_insts new or resized cells, $pins_changed nets with changed 
   $near_supply nets near new supply shapes, [dict size $dirty] nets get new guides"
 
 # With the other nets' wires kept, the detailed router's first iteration
-# rose to 1,382,034 violations at 40% of its regions (core_eco_3), so every
-# signal wire is destroyed and the whole top is routed again from the guides,
-# which are the global-route stage's for every net not named above.
+# rose to 1,382,034 violations at 40% of its regions (core_eco_3). That
+# session had extracted parasitics itself before routing, and extraction
+# rewrites the routed wires (extract.tcl); the wires it kept were those.
+# With ECO_REROUTE = changed, only the wires of the nets named above are
+# destroyed and every other net keeps its route from the detailed router's
+# database; with all (the default), every signal wire is destroyed and the
+# whole top is routed again from the guides, which are the global-route
+# stage's for every net not named above.
+set reroute all
+if {[info exists ::env(ECO_REROUTE)]} {
+  set reroute $::env(ECO_REROUTE)
+}
+if {$reroute ni {all changed}} {
+  error "ECO: ECO_REROUTE must be all or changed, not $reroute"
+}
 set destroyed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"
+      && ($reroute eq "all" || [dict exists $dirty [$net getName]]
+          || [dict exists $neighbour_nets [$net getName]])} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "ECO: $destroyed signal wires destroyed"
+puts "ECO: $destroyed signal wires destroyed ($reroute)"
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_$stage.rpt
@@ -294,7 +434,37 @@ puts "ECO: $local_nets nets without guides given guides over their pins"
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1 {*}$::env(ECO_DRT_ARGS)
+# A pin left without an access point stops the router (DRT-1231). Its net
+# then loses its wire too and the router starts again, at most three times.
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1 {*}$::env(ECO_DRT_ARGS)
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {[llength $pins] == 0 || [incr attempt] > 3} {
+    error "ECO: detailed routing failed: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for the pin $pin named by DRT-1231"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "ECO: the pin $pin named by DRT-1231 has no routed net"
+    }
+    puts "ECO: $pin has no access point; [$net getName] loses its wire and routing starts again"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
 # The database is kept under another name until the routing is complete,
