@@ -1,5 +1,5 @@
 =================================================
-core_eco_1 to core_eco_6: trials of the top's ECO
+core_eco_1 to core_eco_9: trials of the top's ECO
 =================================================
 
 1 Runs
@@ -244,10 +244,81 @@ core_final_6. The causes of the lost timing were not analysed beyond the
 lines above; a next round needs the repair to see the routed clock leaves,
 for example by routing the new leaves before the hold repair.
 
-11 Not checked
+11 Slew repair that keeps the routes (core_eco_7 to core_eco_9)
+===============================================================
+
+Commit 72db027 makes the stage a slew repair on core_route_3's
+detailed-router database (``5_2_route_drt.odb``), with the parasitics of
+``flow/core/extract.tcl``, and feeds its result to the threshold-voltage
+ECO. Its passes (``ECO_REPAIR``) are repair_design, a buffer at the driver
+of each net still over 300 ps, and hold to 3 ps; the clock leaves are left
+alone and setup is left to the threshold-voltage ECO. Only the wires of
+changed nets, and of the signal nets of cells within 1 um across and one
+row of a changed cell, are destroyed (``ECO_REROUTE = changed``); every
+other net keeps the detailed router's wires. Section 6's 1,382,034
+violations with kept wires came from a session that had extracted
+parasitics itself, which rewrites the wires; extraction now runs in a
+session of its own.
+
+- core_eco_7 (repair_design and hold only) was stopped in the first
+  iteration of detailed routing (73 violations at 20% of its regions), to
+  add the drivers pass: repair_design had left 16 pins over the limit with
+  the extracted parasitics, as in core_eco_6.
+- core_eco_8 stopped once on a script error in the new pass (the buffer's
+  name matched one cell in each corner's library; corrected), and then in
+  the detailed router's first iteration, at 40% of its regions::
+
+      [ERROR DRT-1231] Pin u_fwd_tx.g_entry\[39\].entry_data\[25\]$_DFF_P_/D does not have access point
+
+  That flop's D net kept its wire beside a new cell. The stage now also
+  reroutes the neighbours' signal nets, and on DRT-1231 destroys the named
+  pin's wire and starts the router again, at most three times.
+- core_eco_9 (``make core-eco`` at commit 72db027, 1 h 22 min) ran the
+  stage to its end. A scratch probe of the detailed router's database had
+  found the routes of the nets left over the limit three to six times as
+  long as their pins' bounding box (134 um of wire for 48 um, 184 um for
+  33 um, 227 um for 71 um around a macro), which the placement estimate
+  does not see; most of their drivers are scan flops, whose only size is
+  x1.
+
+Repair, with extracted parasitics for kept nets and placement estimates
+for changed ones (worst setup at SS, worst hold at FF, in ps)::
+
+    before repair                setup -69.21  hold   1.76
+    repair_design: 102 slew violations, 14 resized, 69 buffers in 95 nets
+    after repair_design          setup -69.21  hold  -9.79
+    drivers: 24 buffers (BUFx12f, SLVT) at drivers of nets over 300 ps
+    after drivers                setup -69.21  hold -21.97
+    hold: 14 endpoints, 11 hold buffers
+    after hold                   setup -69.21  hold   4.01
+    ECO: 118 new or resized cells, 187 nets with changed pins, 2 nets near
+    new supply shapes, 216 nets get new guides
+    ECO: 1975 nets of cells beside changed cells lose their wires
+    ECO: 1873 signal wires destroyed (changed)
+
+Detailed routing ended with no violation after five iterations (8,908,
+407, 220, 1, 0) in 1 h 9 min on twelve threads, 34.4 GB peak, 1,090,831 um
+of wire, and every net was routed; no DRT-1231 stopped it. The stage's
+extraction after routing read (before the threshold-voltage ECO)::
+
+    ECO slack after routing, extracted:
+    worst slack max -73.15
+    worst slack min 4.02
+    max slew: wire47978/A 401.04, _43414_/A3 347.63, _61114_/A2 341.70,
+              _61133_/A 324.63, wire47977/A 321.03 (limit 320)
+
+The threshold-voltage ECO on that database (core_eco_vt_6) swapped 1,651
+cells, 3 of them drivers of nets over the slew limit, and read setup
++10.25 ps and hold +4.02 ps, with one pin over the limit,
+``wire47978/A`` at 326.6 ps: the input of a length buffer that
+repair_design placed, whose new route the estimate had judged within the
+limit. SLVT is 4.97% of the core's cells.
+
+12 Not checked
 ==============
 
-Only core_eco_6 reached a routed database, and it lost timing; no trial
-was signed off, and none of the stage's changes is in the final top of
-this build. The rail check of section 4 counts vias on the rails;
-the drop itself is the sign-off run's.
+Up to core_eco_6, only core_eco_6 reached a routed database, and it lost
+timing. core_eco_9's result feeds the final top from commit 72db027 on;
+its sign-off figures are in the run of record named in the README. The
+rail check of section 4 counts vias on the rails; the drop itself is the
+sign-off run's.

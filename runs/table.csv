@@ -107,3 +107,17 @@ tile_signoff_7,2026-12-23,fc56799,dfc_tile,sign-off in make_signoff_2: SIGNOFF P
 core_signoff_9,2026-12-23,fc56799,dfc_core,sign-off in make_signoff_2: SIGNOFF OPEN (29 passed; clocks and electrical open); figures as core_signoff_8,4.9,0,1.8,,0,12685.9,80214
 make_signoff_2,2026-12-23,fc56799,both,make signoff as one command (1 h 57 min; no stage rebuilt; own checks and faults ran; flat timing step failed),,,,,,,
 ci_aa3e1ed,2026-12-23,aa3e1ed,both,CI from a clean clone of the head after make_signoff_2 (27 min 27 s),,,,,,,
+ci_99e7713,2026-12-23,99e7713,both,CI from a clean clone of the head (26 min 50 s),,,,,,,
+core_eco_7,2026-12-23,99e7713+,dfc_core,slew repair keeping untouched routes (repair_design and hold): stopped in detailed routing to add the drivers pass,-69.21,-4029.87,4.01,,,,
+core_eco_8,2026-12-23,99e7713+,dfc_core,slew repair with the drivers pass: stopped by DRT-1231 at 40% of the first routing iteration,-69.21,-3848.63,4.01,,,,
+core_eco_9,2026-12-23,72db027,dfc_core,slew repair keeping untouched routes: 0 violations (1 h 9 min); after routing -73.15 setup / +4.02 hold and 5 slew pins over (before the Vt ECO),-73.15,-4136.13,4.02,,0,,
+core_eco_vt_6,2026-12-23,72db027,dfc_core,threshold-voltage ECO on core_eco_9 (1651 swaps; 1 slew pin over),10.25,0,4.02,,,,
+core_final_7,2026-12-23,72db027,dfc_core,final and GDS on core_eco_vt_6 (final top of this build; flow report 1 slew pin over),10.25,0,2.5,,,80436,
+ci_72db027,2026-12-23,72db027,both,CI from a clean clone beside the final stages (27 min 25 s),,,,,,,
+core_signoff_10,2026-12-23,72db027,dfc_core,sign-off of core_final_7: SIGNOFF OPEN (29 passed; clocks and electrical open; 1 slew pin at SS),2.9,0,4.0,,0,12703.7,80318
+core_reports_4,2026-12-23,72db027,dfc_core,own checks on core_final_7 pass (floorplan 234/234; SLVT 5.0%; gating 97.0%; scan flush; reset),,,,,,,
+power_activity_5,2026-12-23,72db027,dfc_core,gate-level activity on the final netlist,,,,,,,
+flat_timing_4,2026-12-23,72db027,both,flat timing across the hierarchy: -3.1 setup at SS and -2.5 hold at FF (missed),-3.1,-5.6,-2.5,,,,
+power_loads_4,2026-12-23,72db027,dfc_core,standard-cell power of three loads at TT (ratios met: 12.6% and 56.9%),,,,,,,
+clock_report_4,2026-12-23,72db027,dfc_core,clock insertion and spread (SS TT FF),,,,,,,
+ir_levels_4,2026-12-23,72db027,both,IR drop of both levels added (met: 2.31% and 2.04%),,,,,,,

@@ -13,36 +13,38 @@ the APB registers and twelve SRAM macros.
 ![Routed tile](runs/dfc_tile_final.png)
 
 The routed tile is shown above (tile_signoff_3). The top of this build
-(core_final_6), with the tiles, the SRAM spine and the pins, is in
+(core_final_7), with the tiles, the SRAM spine and the pins, is in
 [runs/dfc_core.png](runs/dfc_core.png).
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
 tile_signoff_6, rebuilt from an empty build folder at commit fa71d24, with
-the figures of tile_signoff_3). The top of this build is routed and has its
-GDS: global routing with repair ends with no overflow (the stage repeated
-core_grt_13), detailed routing with no violation in 2 h 9 min
-(core_route_3), then a threshold-voltage ECO on the routed database
-(`make core-vt`, `flow/core/eco_vt.tcl`: 1,755 cells swapped to faster
-versions of the same footprint, so no wire changes; core_eco_vt_5) and
-the final stage, which writes the GDS (core_final_6). The sign-off
-command's run on it (core_signoff_8, with --record, which wrote the top's
-figures to runs/signoff.csv) ends SIGNOFF OPEN: 28 checks pass, and only
-clocks and electrical are open, each with its row in `signoff/pending`.
-`make signoff`, run as one command (make_signoff_2), repeated the tile's
-SIGNOFF PASS and the top's figures to the last digit (core_signoff_9, 29
-checks passed with the record check), and the own checks' figures below.
-Setup is met at every corner (+4.9 ps at SS, against -69.2 ps before the
-ECO in core_signoff_4), hold at every corner in both modes (+1.8 ps), and
-output setup and the minimum pulse width; IR drop, DRC, LVS, routing,
-the bench, coverage, mutants, the SDC checks and the netlist checks pass.
-The misses left are the slew limit on 15 pins at SS (110 before the ECO),
-clock slew at TT on 966 flop clock pins and port skew at SS (97.7 ps
-against 44.45 ps). Flat timing across the hierarchy, the project's own
-check, still misses setup by 2.5 ps at SS and hold by 2.5 ps at FF on paths
-into tiles that the sign-off run, through the tile's timing view, reads as
-met (flat_timing_3). The table below gives the state of each target; the
-open items are listed in `signoff/pending` and under "Open" below. The RTL
-is frozen at commit ab555d4 (`runs/rtl_freeze.rst`).
+the figures of tile_signoff_3, and repeated by tile_signoff_7). The top of
+this build is routed and has its GDS: global routing with repair ends with
+no overflow (the stage repeated core_grt_13), detailed routing with no
+violation in 2 h 9 min (core_route_3), then a slew repair on the routed
+database that keeps the routes of every untouched net (`make core-eco`,
+`flow/core/eco.tcl`: 107 buffers and 14 resized cells, the changed nets and
+their neighbours' signal nets routed again with no violation in 1 h 9 min;
+core_eco_9), a threshold-voltage ECO (`make core-vt`,
+`flow/core/eco_vt.tcl`: 1,651 cells swapped to faster versions of the
+same footprint, so no wire changes; core_eco_vt_6) and the final stage,
+which writes the GDS (core_final_7). The sign-off command's run on it
+(core_signoff_10, runs/core_signoff_10.rst) ends SIGNOFF OPEN: 29 checks
+pass, record included, and only clocks and electrical are open, each with
+its row in `signoff/pending`. Setup is met at every corner (+2.9 ps at SS,
++119.3 ps at TT, +171.0 ps at FF), hold at every corner in both modes
+(+4.0 ps at FF), and output setup and the minimum pulse width; IR drop,
+DRC, LVS, routing, the bench, coverage, mutants, the SDC checks and the
+netlist checks pass. The misses left are the slew limit on one pin at SS
+(`wire47978/A`, 0.3266 ns against 0.32 ns; 15 pins before the slew repair,
+core_signoff_9), clock slew at TT on 963 flop clock pins (up to 248.9 ps
+against 60 ps) and port skew at SS (97.6 ps against 44.45 ps). Flat timing
+across the hierarchy, the project's own check, misses setup by 3.1 ps at
+SS and hold by 2.5 ps at FF on paths into tiles that the sign-off run,
+through the tile's timing view, reads as met (flat_timing_4). The table
+below gives the state of each target; the open items are listed in
+`signoff/pending` and under "Open" below. The RTL is frozen at commit
+ab555d4 (`runs/rtl_freeze.rst`).
 
 ## Targets against measured results
 
@@ -52,34 +54,34 @@ run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | +4.9 ps at SS with extracted parasitics (upd_in_data[100] into its beat register), +118.5 ps at TT, +169.3 ps at FF; output setup met (core_signoff_8), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -2.5 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_3) |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | met at SS, TT and FF in both modes, worst +1.8 ps (core_signoff_8); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_3) |
-| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_8) |
-| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_8); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_6, core_reports_3) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | +2.9 ps at SS with extracted parasitics (upd_in_data[87] into its beat register), +119.3 ps at TT, +171.0 ps at FF; output setup met (core_signoff_10), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -3.1 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_4) |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_10); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_4) |
+| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_10) |
+| Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_10); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_7, core_reports_4) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
-| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes on the final database (core_final_6, core_reports_3) |
-| Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_final_6) |
-| Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_final_6, core_reports_3) |
-| Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_final_6, core_reports_3) |
-| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_6) | M7 blocked over 33.9% of the core (core_final_6, own check); global route with no overflow (core_grt_13, repeated in core_route_3's chain); detail-routed with no violation (core_route_3), no wire changed by the ECO; `routing` passes (core_signoff_8) |
-| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_6) | 1.87% VDD, 1.38% VSS at the 50 um bumps, against 2% (core_signoff_8); with the tile's, 2.31% VDD and 2.04% VSS against 3% (ir_levels_3) |
-| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.6%, half rate 56.9% of the workload's 156.0 mW, SRAMs left out, with the final netlist's own activity (power_loads_3) |
-| Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_6, core_reports_3) |
-| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 5.1% after the ECO (core_final_6, core_reports_3) |
+| Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes on the final database (core_final_7, core_reports_4) |
+| Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_final_7, core_reports_4) |
+| Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_final_7, core_reports_4) |
+| Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_final_7, core_reports_4) |
+| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_6) | M7 blocked over 33.9% of the core (core_final_7, core_reports_4); global route with no overflow (core_grt_13, repeated in core_route_3's chain); detail-routed with no violation (core_route_3), and again after the slew repair (core_eco_9); `routing` passes (core_signoff_10) |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_6) | 1.87% VDD, 1.38% VSS at the 50 um bumps, against 2% (core_signoff_10); with the tile's, 2.31% VDD and 2.04% VSS against 3% (ir_levels_4) |
+| Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.6%, half rate 56.9% of the workload's 156.0 mW, SRAMs left out, with the final netlist's own activity (power_loads_4) |
+| Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_7, core_reports_4) |
+| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 5.0% after the ECOs (core_final_7, core_reports_4) |
 | Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (tile_signoff_3) | |
-| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_6) | `drc` and `lvs` pass (core_signoff_8) |
-| Slew and capacitance limits (sign-off `electrical`) | Liberty's and the SDC's, 0.32 ns slew | met (tile_signoff_6) | **open**: 15 pins over at SS (worst 0.380 ns), 5 at TT, 3 at FF; capacitance met (core_signoff_8, repeated by core_signoff_9) |
-| Clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | met (tile_signoff_6) | **open**: 257.9 ps, 966 of 14,736 flop clock pins over (core_signoff_8, core_signoff_9) |
-| Port-register skew (sign-off `clocks`) | within 5% of the period (44.45 ps) of the mean, every corner | met (tile_signoff_6) | **open**: 97.7 ps at SS (44 of 456 over), 76.3 ps at TT, 65.5 ps at FF (core_signoff_8, core_signoff_9) |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_6) | `drc` and `lvs` pass (core_signoff_10) |
+| Slew and capacitance limits (sign-off `electrical`) | Liberty's and the SDC's, 0.32 ns slew | met (tile_signoff_6) | **open**: 1 pin over at SS (`wire47978/A`, 0.3266 ns), none at TT or FF (core_signoff_10; 15, 5 and 3 before the slew repair, core_signoff_9); capacitance met |
+| Clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | met (tile_signoff_6) | **open**: 248.9 ps, 963 of 14,736 flop clock pins over (core_signoff_10) |
+| Port-register skew (sign-off `clocks`) | within 5% of the period (44.45 ps) of the mean, every corner | met (tile_signoff_6) | **open**: 97.6 ps at SS (44 of 456 over), 76.2 ps at TT, 65.4 ps at FF (core_signoff_10) |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d) |
 
 Commits of the runs named above (from `runs/table.csv`): tile_signoff_6
 and core_route_3 at fa71d24; tile_signoff_3 at ec3d665; tile_checks_1 at
 ae35d60; core_grt_13 at b2082b1 with uncommitted changes (the row says so);
-core_signoff_4 at 4fa3d60; core_final_6, core_eco_vt_5, core_signoff_8,
-core_reports_3, flat_timing_3, power_loads_3 and ir_levels_3 at 5211652;
-core_signoff_9 and tile_signoff_7 (make_signoff_2) at fc56799; ci_fc7139d
-at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+core_signoff_4 at 4fa3d60; core_signoff_9 and tile_signoff_7
+(make_signoff_2) at fc56799; core_eco_9, core_eco_vt_6, core_final_7,
+core_signoff_10, core_reports_4, flat_timing_4, power_loads_4 and
+ir_levels_4 at 72db027; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
 their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -92,53 +94,55 @@ four (specification, section 11, and the design review).
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's misses at sign-off (core_signoff_8): 15 pins over the slew
-  limit at SS (worst 0.380 ns against 0.32 ns), 5 at TT and 3 at FF, whose
-  drivers were SLVT already or could not be swapped; they need a buffer or a
-  larger cell, which changes wires. Clock slew at TT up to 257.9 ps on 966
-  of 14,736 flop clock pins (1,349 pins and 395 ps before the tree stage
-  split the wide leaves). Port-register skew of 97.7 ps at SS against
-  44.45 ps, with 44 of 456 port registers over, the latest
-  `u_fwd_tx.link_valid` at 716.4 ps against a mean of 618.7 ps (95.4 ps
-  and 63 registers before the ECO). Both clock misses need changes to the
-  tree. A scratch probe of the final top at SS, with sign-off's
-  parasitics, took the registers on timing paths from the input ports and
-  to the output ports (456, as sign-off counts, though their mean arrival
-  is 13 ps under sign-off's, so the two sets are not quite the same); its
-  latest are the links' control registers near the west and east edges
+- The top's misses at sign-off (core_signoff_10): 1 pin over the slew
+  limit at SS, `wire47978/A` at 0.3266 ns against 0.32 ns, the input of a
+  length buffer that the slew repair added and whose new route came out
+  slower than the placement estimate by which the repair sized it
+  (runs/core_eco_1.rst, section 11); none at TT or FF. A further round of
+  the repair on its own result, with that route extracted, has not been
+  run. Clock slew at TT up to 248.9 ps on 963 of 14,736 flop clock pins
+  (1,349 pins and 395 ps before the tree stage split the wide leaves): the
+  worst leaves are gated leaves of the link queue's entries and the update
+  engine, whose routes, on M4 to M7 as clocks are, run two to four times
+  their pins' bounding box (scratch probe of the final database:
+  203 um of wire, up to M7, for a 15-pin leaf in a 43 by 11 um box).
+  Port-register skew of 97.6 ps at SS against 44.45 ps, with 44 of 456 port
+  registers over, the latest `u_fwd_tx.link_valid` at 716.6 ps against a
+  mean of 619.0 ps. Both clock misses need changes to the tree. A scratch
+  probe of the final top at SS, with sign-off's parasitics, took the
+  registers on timing paths from the input ports and to the output ports
+  (456, as sign-off counts, though their mean arrival is 13 ps under
+  sign-off's, so the two sets are not quite the same); its latest are the
+  links' control registers near the west and east edges
   (`u_fwd_tx.link_valid`, `u_grad_rx.in_valid` and `link_credit`,
   `u_fwd_tx.credit_in`, `u_fwd_rx.in_valid` and `link_credit`, 65 to 110
   ps after the probe's mean), on leaves at the ends of the register tree.
   Balancing them needs the tree built with the port registers as one
   group; that has not been done.
+- The slew repair (`make core-eco`, core_eco_9) keeps the detailed
+  router's wires of every net it does not change. An earlier form of the
+  stage, with the clock leaves split and the whole top routed again
+  (core_eco_6), lost 221.8 ps of setup and 130.2 ps of hold after routing
+  and is not used (runs/core_eco_1.rst, section 10). The repair judges the
+  nets it changes by placement estimates, and a driver buffer is placed at
+  the driver whatever the route: the one slew miss left comes from that.
 - The threshold-voltage ECO (`make core-vt`) met setup without changing a
-  wire: 1,755 cells swapped, 79 of them clock gates whose enables missed
-  setup, SLVT from 2.9% to 5.1% of cells (core_eco_vt_5). Its hold guard
-  reads the session's incremental timing after each swap, which was seen
-  wrong for setup in the same session (runs/core_eco_vt_1.rst); the figures
-  of record are the final stage's and sign-off's, which read hold met.
-  Sign-off reads the input-port paths about 6 ps worse than the stage
-  (+4.9 against +11.0 ps), since it sets each corner's input delays from
-  that corner's own mean clock arrival; the stage's 10 ps target covers
-  that.
-- The physical ECO stage for the routed top (`make core-eco`,
-  `flow/core/eco.tcl`: clock leaves split, slew and timing repair,
-  whole-top routing) ran once on this build's top (core_eco_6): every net
-  was routed with no violation in 1 h 45 min, but with extracted parasitics
-  setup fell to -221.8 ps and hold to -130.2 ps, and the slew limit was
-  missed by more, since the repair judged the new clock leaves and the
-  changed nets by placement estimates and their routes came out slower.
-  The result is not used and the stage does not feed the final stage
-  (runs/core_eco_1.rst, section 10). Its slew repair also left 13 pins over
-  the limit before routing, because it sizes by the placement estimate.
-- Flat timing across the hierarchy (flat_timing_3) reads setup -2.5 ps at
-  SS on the credit hold path of review finding R1 from `u_sequencer.hold`
-  into tile 10's input clock-gate enable (and -1.9 ps into a lane's addend
-  gate), and hold -2.5 ps at FF in both modes from the top's weight
-  registers into tile 4's `input_weight[35]`. The sign-off run through the
-  tile's timing view reads both as met; the flat run reads the tile's
-  inside from its netlist and SPEF. Both stand in `signoff/pending` under
-  `flat_timing`.
+  wire: 1,651 cells swapped on the slew repair's database (core_eco_vt_6),
+  SLVT 5.0% of cells. Its hold guard reads the session's incremental
+  timing after each swap, which was seen wrong for setup in the same
+  session (runs/core_eco_vt_1.rst); the figures of record are the final
+  stage's and sign-off's, which read hold met. Sign-off reads the
+  input-port paths about 7 ps worse than the stage (+2.9 against +10.25
+  ps), since it sets each corner's input delays from that corner's own
+  mean clock arrival; the stage's 10 ps target covers that.
+- Flat timing across the hierarchy (flat_timing_4) reads setup -3.1 ps at
+  SS (-2.5 ps before the slew repair, flat_timing_3) on the credit hold
+  path of review finding R1 from `u_sequencer.hold` into tile 10's input
+  clock-gate enable, and hold -2.5 ps at FF in both modes from the top's
+  weight registers into tile 4's `input_weight[35]`. The sign-off run
+  through the tile's timing view reads both as met; the flat run reads the
+  tile's inside from its netlist and SPEF. Both stand in `signoff/pending`
+  under `flat_timing`.
 - `make signoff` ran as one command from end to end (make_signoff_2,
   commit fc56799, 1 h 57 min, runs/make_signoff_2.rst), on the build
   folder of the earlier runs: the content of every stage's inputs was
@@ -151,7 +155,10 @@ Each miss stands in `signoff/pending` with its figure. In short:
   so that list does not name the top's sign-off step; its SIGNOFF line
   does. The stages were last built from an empty build folder at commit
   fa71d24, and those that changed since on the cached build; a run of
-  `make signoff` from an empty build folder has not been made.
+  `make signoff` from an empty build folder has not been made. On the top
+  of commit 72db027 the steps of `make signoff` after `core-final` were run
+  by hand in the target's order (core_signoff_10, runs/core_signoff_10.rst),
+  not as the one command.
 - The push skid register's clock comes late through the tree hook's skew
   buffers, so its hold and setup windows conflict: the global-route stage's
   last hold pass put an HB4 delay cell on the D pin of `skid_data[104]`,
@@ -169,8 +176,8 @@ Each miss stands in `signoff/pending` with its figure. In short:
   because a registered ready would break the valid/ready rule with registered
   outputs (doc/links.rst). The layout skews those two gates' clocks to meet it
   (specification, section 9.1). The ECO swapped both gates to SLVT, whose
-  setup time is shorter, and sign-off reads them as met (+118.5 ps at TT is
-  the skid gate's; at SS the worst path is elsewhere, core_signoff_8).
+  setup time is shorter, and sign-off reads them as met (+119.3 ps at TT is
+  the skid gate's; at SS the worst path is elsewhere, core_signoff_10).
 - Surviving mutants whose effect cannot reach the ports are listed with their
   reasons in doc/verification.rst.
 - The tile's `test_mode` input is declared for the scan interface and not read
@@ -224,8 +231,8 @@ on this machine (ci_fa71d24).
 | `make model-bug` | the same models with known faults switched on, each of which must fail |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its LEF, netlist and Liberty at SS, TT and FF, each corner written in a session of its own |
 | `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-route`, `core-final` | the top stage by stage, each redone only when its inputs' content changes; `core-drt` is the detailed router alone, on twelve threads (1 h 45 min in core_route_2) |
-| `make core-vt` | the threshold-voltage ECO on the detailed router's database: cells on paths under a 10 ps setup target, and drivers of nets over the slew limit, swapped to faster versions of the same footprint under a hold guard; no wire changes (`5_2_route_vt.odb`, which the fill and final stages read) |
-| `make core-eco` | the physical ECO on the detailed router's database: supply vias at the tile halos, clock leaves behind buffers, repair with extracted parasitics and routing again (`5_2_route_eco.odb`, not yet read by the fill stage) |
+| `make core-eco` | the slew repair on the detailed router's database, with extracted parasitics: repair_design, a buffer at the driver of each net still over 300 ps, hold to 3 ps, and only the changed nets and their neighbours' signal nets routed again (`5_2_route_eco.odb`) |
+| `make core-vt` | the threshold-voltage ECO on the slew repair's database: cells on paths under a 10 ps setup target, and drivers of nets over the slew limit, swapped to faster versions of the same footprint under a hold guard; no wire changes (`5_2_route_vt.odb`, which the fill and final stages read) |
 | `make core-views` | the top's LEF, netlist, SPEF, GDS and Liberty at SS, TT and FF |
 | `make tile-check`, `make core-check` | the floorplan and scan check; `tile-check-fault` and `core-check-fault` show it failing on a broken database |
 | `make mix-tile`, `make mix-core` | the clock-gating and SLVT shares of a database; `mix-fault` shows the check failing |
