@@ -23,7 +23,7 @@ this build is routed and has its GDS: global routing with repair ends with
 no overflow (the stage repeated core_grt_13), detailed routing with no
 violation in 2 h 9 min (core_route_3), then a slew repair on the routed
 database that keeps the routes of every untouched net (`make core-eco`,
-`flow/core/eco.tcl`: 107 buffers and 14 resized cells, the changed nets and
+`flow/core/eco.tcl`: 104 buffers and 14 resized cells, the changed nets and
 their neighbours' signal nets routed again with no violation in 1 h 9 min;
 core_eco_9), a threshold-voltage ECO (`make core-vt`,
 `flow/core/eco_vt.tcl`: 1,651 cells swapped to faster versions of the
