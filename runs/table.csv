@@ -121,3 +121,4 @@ flat_timing_4,2026-12-23,72db027,both,flat timing across the hierarchy: -3.1 set
 power_loads_4,2026-12-23,72db027,dfc_core,standard-cell power of three loads at TT (ratios met: 12.6% and 56.9%),,,,,,,
 clock_report_4,2026-12-23,72db027,dfc_core,clock insertion and spread (SS TT FF),,,,,,,
 ir_levels_4,2026-12-23,72db027,both,IR drop of both levels added (met: 2.31% and 2.04%),,,,,,,
+ci_1ece424,2026-12-23,1ece424,both,CI from a clean clone of the head (23 min 10 s),,,,,,,
