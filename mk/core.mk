@@ -183,17 +183,18 @@ CORE_ECO_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                   ECO_IN=5_2_route_drt.odb \
                   ECO_SPEF=5_2_route_drt.spef \
                   ECO_OUT=5_2_route_eco.odb \
-                  ECO_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/global_route.tcl \
+                  ECO_REPAIR='design drivers hold' \
+                  $(CORE_ECO_COMMON_VARS) \
+                  RUN_LOG_NAME_STEM=5_2_eco
+CORE_ECO_COMMON_VARS = ECO_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/global_route.tcl \
                   ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) \
                   ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) \
-                  ECO_REPAIR='design drivers hold' \
                   ECO_DRIVER_SLEW=$(CORE_ECO_DRIVER_SLEW) \
                   ECO_DRIVER_BUFFER=BUFx12f_ASAP7_75t_SL \
                   ECO_REROUTE=changed \
                   ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
                   ECO_DRT_ARGS='-droute_end_iter 64' \
-                  RUN_SCRIPT=$(CORE_FLOW)/eco.tcl \
-                  RUN_LOG_NAME_STEM=5_2_eco
+                  RUN_SCRIPT=$(CORE_FLOW)/eco.tcl
 CORE_ECO_KEY = $(CORE_ECO_VARS)
 
 .PHONY: core-eco
@@ -222,6 +223,34 @@ $(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_RESU
 	$(CORE_ORFS) $(CORE_ECO_VARS) run
 	test -f $@
 
+# A second round of the same repair on the first round's result, with the
+# parasitics that the first round extracted after its routing. The first
+# round judges the nets it creates by placement estimates, and one of them,
+# a length buffer's input net, came out over the limit once routed
+# (core_signoff_10: wire47978/A 0.3266 ns at SS). The second round sees
+# every net by its extracted route: a buffer at the driver of each net
+# still over CORE_ECO_DRIVER_SLEW, then hold to the same margin; only the
+# nets it changes and their neighbours are routed again.
+CORE_ECO2_INPUTS = $(CORE_ECO_INPUTS)
+CORE_ECO2_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
+                   $(CORE_ECO_COMMON_VARS) \
+                   ECO_IN=5_2_route_eco.odb \
+                   ECO_SPEF=5_2_route_eco.spef \
+                   ECO_OUT=5_2_route_eco2.odb \
+                   ECO_REPAIR='drivers hold' \
+                   ECO_DRIVER_PREFIX=eco2_driver \
+                   RUN_LOG_NAME_STEM=5_2_eco2
+CORE_ECO2_KEY = $(CORE_ECO2_VARS)
+
+.PHONY: core-eco2
+core-eco2: $(CORE_RESULTS)/5_2_route_eco2.odb
+
+$(CORE_RESULTS)/5_2_route_eco2.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMPS)/eco2.sum
+	rm -f $@
+	test -f $(CORE_RESULTS)/5_2_route_eco.spef
+	$(CORE_ORFS) $(CORE_ECO2_VARS) run
+	test -f $@
+
 # ----------------------------------------------------------------------------
 # Threshold-voltage ECO on the routed top
 # ----------------------------------------------------------------------------
@@ -242,7 +271,7 @@ CORE_VT_HOLD_GUARD   := 5
 CORE_VT_SETUP_TARGET := 10
 CORE_VT_INPUTS = $(CORE_FLOW)/eco_vt.tcl $(CORE_FLOW)/eco_vt_apply.tcl $(CORE_SETTINGS)
 CORE_VT_VARS   = NUM_CORES=$(CORE_CORES) \
-                 ECO_IN=5_2_route_eco.odb \
+                 ECO_IN=5_2_route_eco2.odb \
                  ECO_OUT=5_2_route_vt.odb \
                  ECO_HOLD_GUARD=$(CORE_VT_HOLD_GUARD) \
                  ECO_SETUP_TARGET=$(CORE_VT_SETUP_TARGET) \
@@ -258,7 +287,7 @@ core-vt: $(CORE_RESULTS)/5_2_route_vt.odb
 # first session decides the swaps with extracted parasitics and lists them;
 # the second makes them on the untouched routed database (eco_vt.tcl gives
 # the reason).
-$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMPS)/vt.sum
+$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco2.odb $(CORE_STAMPS)/vt.sum
 	rm -f $@ $(CORE_RESULTS)/5_2_route_vt_masters.txt
 	$(CORE_ORFS) $(CORE_VT_VARS) run
 	test -f $(CORE_RESULTS)/5_2_route_vt_masters.txt

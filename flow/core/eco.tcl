@@ -122,9 +122,15 @@ split_clock_leaves $slow_pins 30.0 $::env(ECO_CLOCK_BUFFER) clock_split
 # slews from the extracted parasitics and puts a buffer (ECO_DRIVER_BUFFER)
 # at the driver of every net whose worst load is over ECO_DRIVER_SLEW ps,
 # so that the long route is driven by the buffer.
+# A second round on the stage's own result names its buffers apart
+# (ECO_DRIVER_PREFIX), since the first round's names are taken.
 proc buffer_slow_drivers {} {
   set block [ord::get_db_block]
   set limit $::env(ECO_DRIVER_SLEW)
+  set prefix eco_driver
+  if {[info exists ::env(ECO_DRIVER_PREFIX)]} {
+    set prefix $::env(ECO_DRIVER_PREFIX)
+  }
   set cell  [lindex [get_lib_cells */$::env(ECO_DRIVER_BUFFER)] 0]
   set slow [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -166,7 +172,7 @@ proc buffer_slow_drivers {} {
     # Without its own names, insert_buffer stopped with a segmentation
     # fault in naming the new instance (scratch test on the tile).
     insert_buffer -buffer_cell $cell -net [get_nets $name] \
-      -buffer_name eco_driver_$inserted -net_name eco_driver_net_$inserted \
+      -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     puts "ECO: buffer at the driver [[$driver getInst] getName] of $name (worst load slew $slew ps)"
     incr inserted
