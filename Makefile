@@ -56,7 +56,7 @@ early-core: ci-core-synth
 
 .PHONY: ci all
 
-ci: model-test function tile-place tile-check tile-check-fault mix-tile mix-fault early
+ci: model-test function tile-place tile-check tile-check-fault mix-tile mix-fault drc-report-fault early
 
 # The top reads the routed tile's views, so the levels are built in order.
 all:
@@ -82,7 +82,7 @@ SIGNOFF_STEPS = tile-final tile-views \
                 signoff-tile+core-final \
                 core-views \
                 signoff-core+tile-check-final+core-check-final+mix-tile-final+mix-core-final+scan-flush+reset-four-state+power-activity+scan-flush-fault+reset-four-state-fault \
-                flat-timing+power-loads+clock-report+ir-levels+flat-timing-fault+power-loads-fault+clock-report-fault+ir-levels-fault
+                flat-timing+power-loads+clock-report+ir-levels+flat-timing-fault+power-loads-fault+clock-report-fault+ir-levels-fault+drc-report-fault
 SIGNOFF_SIDE_JOBS ?= 4
 
 .PHONY: signoff signoff-tile signoff-core tile-check-final core-check-final mix-tile-final mix-core-final

@@ -159,6 +159,13 @@ $(CORE_RESULTS)/5_2_route_drt.odb: $(CORE_RESULTS)/5_1_grt.odb
 # ECO on the routed top
 # ----------------------------------------------------------------------------
 
+# The detailed router writes its database even when violations are left
+# (core_eco2_1: 75 after 64 iterations), so an ECO's result counts only when
+# the router's report lists no violation; otherwise the result is renamed
+# and the rule fails. scripts/drc_report_clean.sh makes the count; its fault
+# run (make drc-report-fault) shows it failing on a report with violations.
+core_drc_clean = scripts/drc_report_clean.sh $(1) || { mv $(2) $(2).drc_failed; exit 1; }
+
 # eco.tcl on the routed top, with extracted parasitics. The stage mends
 # the nets over the slew limit (core_signoff_9: 15 pins at SS, worst
 # 0.3798 ns against 0.32, on nets whose drivers the threshold-voltage ECO
@@ -222,6 +229,7 @@ $(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_RESU
 	rm -f $@
 	$(CORE_ORFS) $(CORE_ECO_VARS) run
 	test -f $@
+	$(call core_drc_clean,$(CORE_BUILD)/reports/5_2_route_eco_drc.rpt,$@)
 
 # A second round of the same repair on the first round's result, with the
 # parasitics that the first round extracted after its routing. The first
@@ -231,6 +239,15 @@ $(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_RESU
 # every net by its extracted route: a buffer at the driver of each net
 # still over CORE_ECO_DRIVER_SLEW, then hold to the same margin; only the
 # nets it changes and their neighbours are routed again.
+#
+# The round is not in the chain. Its first run (core_eco2_1, in
+# make_signoff_3) put 13 buffers at drivers and left no net over the slew
+# limit, but the router ended with 75 violations after 64 iterations:
+# spacing and shorts of three clock trunks against the rails, and of new
+# driver nets beside an SRAM's edge. The halo step (halo_vias.tcl) also
+# extends one strap again in each round, since a strap's own extension
+# counts as a strap, and the nets beside the new shape are routed again.
+# The threshold-voltage ECO therefore reads the first round's result.
 CORE_ECO2_INPUTS = $(CORE_ECO_INPUTS)
 CORE_ECO2_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                    $(CORE_ECO_COMMON_VARS) \
@@ -250,6 +267,7 @@ $(CORE_RESULTS)/5_2_route_eco2.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STA
 	test -f $(CORE_RESULTS)/5_2_route_eco.spef
 	$(CORE_ORFS) $(CORE_ECO2_VARS) run
 	test -f $@
+	$(call core_drc_clean,$(CORE_BUILD)/reports/5_2_route_eco2_drc.rpt,$@)
 
 # ----------------------------------------------------------------------------
 # Threshold-voltage ECO on the routed top
@@ -271,7 +289,7 @@ CORE_VT_HOLD_GUARD   := 5
 CORE_VT_SETUP_TARGET := 10
 CORE_VT_INPUTS = $(CORE_FLOW)/eco_vt.tcl $(CORE_FLOW)/eco_vt_apply.tcl $(CORE_SETTINGS)
 CORE_VT_VARS   = NUM_CORES=$(CORE_CORES) \
-                 ECO_IN=5_2_route_eco2.odb \
+                 ECO_IN=5_2_route_eco.odb \
                  ECO_OUT=5_2_route_vt.odb \
                  ECO_HOLD_GUARD=$(CORE_VT_HOLD_GUARD) \
                  ECO_SETUP_TARGET=$(CORE_VT_SETUP_TARGET) \
@@ -287,7 +305,7 @@ core-vt: $(CORE_RESULTS)/5_2_route_vt.odb
 # first session decides the swaps with extracted parasitics and lists them;
 # the second makes them on the untouched routed database (eco_vt.tcl gives
 # the reason).
-$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco2.odb $(CORE_STAMPS)/vt.sum
+$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMPS)/vt.sum
 	rm -f $@ $(CORE_RESULTS)/5_2_route_vt_masters.txt
 	$(CORE_ORFS) $(CORE_VT_VARS) run
 	test -f $(CORE_RESULTS)/5_2_route_vt_masters.txt
@@ -395,4 +413,16 @@ core-check-fault: $(CORE_CHECK_DB)
 	  echo "floorplan check passed a faulty database"; exit 1; \
 	else \
 	  echo "floorplan check failed the faulty database, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Router report check, fault run
+# ----------------------------------------------------------------------------
+
+.PHONY: drc-report-fault
+drc-report-fault:
+	@if scripts/drc_report_clean.sh tests/faults/router_drc.rpt; then \
+	  echo "router report check passed a report with violations"; exit 1; \
+	else \
+	  echo "router report check failed the faulty report, as it must"; \
 	fi
