@@ -122,3 +122,13 @@ power_loads_4,2026-12-23,72db027,dfc_core,standard-cell power of three loads at 
 clock_report_4,2026-12-23,72db027,dfc_core,clock insertion and spread (SS TT FF),,,,,,,
 ir_levels_4,2026-12-23,72db027,both,IR drop of both levels added (met: 2.31% and 2.04%),,,,,,,
 ci_1ece424,2026-12-23,1ece424,both,CI from a clean clone of the head (23 min 10 s),,,,,,,
+tile_signoff_8,2026-12-24,bb18b18,dfc_tile,sign-off in make_signoff_3 from an empty build folder: SIGNOFF PASS (28 passed),18.61,,5.71,,,1490.7,
+core_grt_14,2026-12-24,bb18b18,dfc_core,synthesis to global route in make_signoff_3 from an empty build folder (core_grt_13's figures),-11.89,-41.80,20.03,0,,,
+core_route_4,2026-12-24,bb18b18,dfc_core,detailed route in make_signoff_3: 0 violations in 50 min 50 s (core_route_3's counts and wire),,,,,0,,
+core_eco_10,2026-12-24,bb18b18,dfc_core,slew repair first round in make_signoff_3 (core_eco_9's figures; 36 min),-73.15,-4136.13,4.02,,0,,
+core_eco2_1,2026-12-24,bb18b18,dfc_core,slew repair second round: 13 driver buffers; 75 router violations left after 64 iterations; not used,-73.05,-3941.13,4.02,,75,,
+core_eco_vt_7,2026-12-24,bb18b18,dfc_core,threshold-voltage ECO on core_eco2_1 (1593 swaps); not used,10.06,0,4.02,,75,,
+core_final_8,2026-12-24,bb18b18,dfc_core,final stage and views on core_eco_vt_7; not used (router violations),,,,,75,,
+make_signoff_3,2026-12-24,bb18b18,both,make signoff from an empty build folder: stopped at the top's sign-off step after core_eco2_1 left router violations,,,,,,,
+core_grt_15,2026-12-24,bb18b18+,dfc_core,trial: far clock leaves split behind a buffer at their flops; 10 flop clock pins over 60 ps at SS by global-route parasitics (1131 in core_grt_14),-66.95,-648.56,15.67,0,,79386,
+core_grt_16,2026-12-24,bb18b18+,dfc_core,trial: far clock leaf buffers moved to their loads; 28 flop clock pins over 60 ps at SS by global-route parasitics,-48.21,-367.06,20.02,0,,79309,

@@ -98,14 +98,25 @@ Each miss stands in `signoff/pending` with its figure. In short:
   limit at SS, `wire47978/A` at 0.3266 ns against 0.32 ns, the input of a
   length buffer that the slew repair added and whose new route came out
   slower than the placement estimate by which the repair sized it
-  (runs/core_eco_1.rst, section 11); none at TT or FF. A further round of
-  the repair on its own result, with that route extracted, has not been
-  run. Clock slew at TT up to 248.9 ps on 963 of 14,736 flop clock pins
-  (1,349 pins and 395 ps before the tree stage split the wide leaves): the
-  worst leaves are gated leaves of the link queue's entries and the update
-  engine, whose routes, on M4 to M7 as clocks are, run two to four times
-  their pins' bounding box (scratch probe of the final database:
-  203 um of wire, up to M7, for a 15-pin leaf in a 43 by 11 um box).
+  (runs/core_eco_1.rst, section 11); none at TT or FF. A second round of
+  the repair on its own result (`make core-eco2`, core_eco2_1) put 13
+  buffers at drivers and left no net over the limit by its extraction, but
+  its router ended with 75 violations after 64 iterations (clock trunks
+  against the rails, new nets at an SRAM's edge), so it is out of the
+  chain (runs/make_signoff_3.rst); its halo step also extends one strap
+  again in each round, which has not been mended. Clock slew at TT up to
+  248.9 ps on 963 of 14,736 flop clock pins (1,349 pins and 395 ps before
+  the tree stage split the wide leaves). The cause: the tree builder puts
+  the buffer of many compact gated leaves (link queue entries, update
+  engine, collector) at a branch point 80 to 90 um from their flops, so the
+  leaf's own wire carries the long run (208 leaves with the buffer more
+  than 10 um outside their flops' box; scratch probe of core_grt_14). Two
+  trials of the tree stage judged at global route (runs/core_grt_15.rst)
+  cut the flop clock pins over 60 ps at SS by global-route parasitics from
+  1,131 to 10 (a buffer at the flops of each such leaf, core_grt_15) or 28
+  (the leaf buffer moved to its loads, core_grt_16), but lost setup at
+  global route (-66.95 and -48.21 ps against -11.89); neither is in the
+  flow, routed or signed off.
   Port-register skew of 97.6 ps at SS against 44.45 ps, with 44 of 456 port
   registers over, the latest `u_fwd_tx.link_valid` at 716.6 ps against a
   mean of 619.0 ps. Both clock misses need changes to the tree. A scratch
@@ -154,11 +165,17 @@ Each miss stands in `signoff/pending` with its figure. In short:
   sign-off command's exit status does not count SIGNOFF OPEN as a failure,
   so that list does not name the top's sign-off step; its SIGNOFF line
   does. The stages were last built from an empty build folder at commit
-  fa71d24, and those that changed since on the cached build; a run of
-  `make signoff` from an empty build folder has not been made. On the top
+  fa71d24, and those that changed since on the cached build. On the top
   of commit 72db027 the steps of `make signoff` after `core-final` were run
   by hand in the target's order (core_signoff_10, runs/core_signoff_10.rst),
-  not as the one command.
+  not as the one command. `make signoff` from an empty build folder at
+  commit bb18b18 (make_signoff_3, runs/make_signoff_3.rst) rebuilt both
+  levels and repeated every earlier figure to the last digit up to the
+  first slew-repair round (tile_signoff_8: SIGNOFF PASS; core_grt_14,
+  core_route_4 in 50 min 50 s, core_eco_10); it was stopped at the top's
+  sign-off step after the second round (core_eco2_1) left router
+  violations, and `make signoff` at commit b55c5a4 carried on from the
+  same build folder (make_signoff_4).
 - The push skid register's clock comes late through the tree hook's skew
   buffers, so its hold and setup windows conflict: the global-route stage's
   last hold pass put an HB4 delay cell on the D pin of `skid_data[104]`,
