@@ -132,3 +132,4 @@ core_final_8,2026-12-24,bb18b18,dfc_core,final stage and views on core_eco_vt_7;
 make_signoff_3,2026-12-24,bb18b18,both,make signoff from an empty build folder: stopped at the top's sign-off step after core_eco2_1 left router violations,,,,,,,
 core_grt_15,2026-12-24,bb18b18+,dfc_core,trial: far clock leaves split behind a buffer at their flops; 10 flop clock pins over 60 ps at SS by global-route parasitics (1131 in core_grt_14),-66.95,-648.56,15.67,0,,79386,
 core_grt_16,2026-12-24,bb18b18+,dfc_core,trial: far clock leaf buffers moved to their loads; 28 flop clock pins over 60 ps at SS by global-route parasitics,-48.21,-367.06,20.02,0,,79309,
+ci_c66bec3,2026-12-24,c66bec3,both,CI from a clean clone of the head with an empty HOME (28 min 8 s),,,,,,,
