@@ -133,3 +133,10 @@ make_signoff_3,2026-12-24,bb18b18,both,make signoff from an empty build folder: 
 core_grt_15,2026-12-24,bb18b18+,dfc_core,trial: far clock leaves split behind a buffer at their flops; 10 flop clock pins over 60 ps at SS by global-route parasitics (1131 in core_grt_14),-66.95,-648.56,15.67,0,,79386,
 core_grt_16,2026-12-24,bb18b18+,dfc_core,trial: far clock leaf buffers moved to their loads; 28 flop clock pins over 60 ps at SS by global-route parasitics,-48.21,-367.06,20.02,0,,79309,
 ci_c66bec3,2026-12-24,c66bec3,both,CI from a clean clone of the head with an empty HOME (28 min 8 s),,,,,,,
+tile_signoff_9,2026-12-24,b55c5a4,dfc_tile,sign-off in make_signoff_4: SIGNOFF PASS (28 passed),18.61,,5.71,,,1490.7,
+core_eco_vt_8,2026-12-24,b55c5a4,dfc_core,threshold-voltage ECO on core_eco_10 in make_signoff_4 (1651 swaps; core_eco_vt_6's figures),10.25,0,4.02,,0,,
+core_final_9,2026-12-24,b55c5a4,dfc_core,final and GDS in make_signoff_4 (core_final_7's figures; flow report 1 slew pin over),10.25,0,2.5,,,80436,
+core_signoff_11,2026-12-24,b55c5a4,dfc_core,sign-off of core_final_9 in make_signoff_4: SIGNOFF OPEN (29 passed; clocks and electrical open; core_signoff_10's figures),2.9,0,4.0,,0,12703.7,80318
+core_reports_5,2026-12-24,b55c5a4,both,own checks on the final databases in make_signoff_4 pass (floorplan; SLVT; gating; scan flush; reset; power ratios; IR; clock report),,,,,,,
+flat_timing_5,2026-12-24,b55c5a4,both,flat timing in make_signoff_4: -3.1 setup at SS and -2.5 hold at FF (missed),-3.1,-5.6,-2.5,,,,
+make_signoff_4,2026-12-24,b55c5a4,both,make signoff on make_signoff_3's build folder (83 min 49 s): tile SIGNOFF PASS; top SIGNOFF OPEN; flat timing step failed,,,,,,,

@@ -29,7 +29,7 @@ core_eco_9), a threshold-voltage ECO (`make core-vt`,
 `flow/core/eco_vt.tcl`: 1,651 cells swapped to faster versions of the
 same footprint, so no wire changes; core_eco_vt_6) and the final stage,
 which writes the GDS (core_final_7). The sign-off command's run on it
-(core_signoff_10, runs/core_signoff_10.rst) ends SIGNOFF OPEN: 29 checks
+(core_signoff_10, runs/core_signoff_10.rst; repeated to the last digit by core_signoff_11, from an empty build folder) ends SIGNOFF OPEN: 29 checks
 pass, record included, and only clocks and electrical are open, each with
 its row in `signoff/pending`. Setup is met at every corner (+2.9 ps at SS,
 +119.3 ps at TT, +171.0 ps at FF), hold at every corner in both modes
@@ -175,7 +175,13 @@ Each miss stands in `signoff/pending` with its figure. In short:
   core_route_4 in 50 min 50 s, core_eco_10); it was stopped at the top's
   sign-off step after the second round (core_eco2_1) left router
   violations, and `make signoff` at commit b55c5a4 carried on from the
-  same build folder (make_signoff_4).
+  same build folder (make_signoff_4, 83 min 49 s, runs/make_signoff_4.rst):
+  tile SIGNOFF PASS (tile_signoff_9) and the top SIGNOFF OPEN with
+  core_signoff_10's figures to the last digit (core_signoff_11), every own
+  check and fault run as before, and flat timing's step listed as failed
+  (flat_timing_5: -3.1 / -2.5 ps). Every result of the design has thus been
+  rebuilt from an empty build folder by `make signoff`, in two runs at two
+  commits.
 - The push skid register's clock comes late through the tree hook's skew
   buffers, so its hold and setup windows conflict: the global-route stage's
   last hold pass put an HB4 delay cell on the D pin of `skid_data[104]`,
