@@ -236,18 +236,18 @@ $(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_RESU
 # round judges the nets it creates by placement estimates, and one of them,
 # a length buffer's input net, came out over the limit once routed
 # (core_signoff_10: wire47978/A 0.3266 ns at SS). The second round sees
-# every net by its extracted route: a buffer at the driver of each net
-# still over CORE_ECO_DRIVER_SLEW, then hold to the same margin; only the
-# nets it changes and their neighbours are routed again.
+# every net by its extracted route, so it takes the limit itself, 320 ps,
+# with no margin: a buffer (BUFx6f) at the driver of each net over it, then
+# hold to the same margin; only the nets it changes and their neighbours
+# are routed again. It leaves the straps alone (ECO_HALO=0, eco.tcl gives
+# the reason).
 #
-# The round is not in the chain. Its first run (core_eco2_1, in
-# make_signoff_3) put 13 buffers at drivers and left no net over the slew
-# limit, but the router ended with 75 violations after 64 iterations:
-# spacing and shorts of three clock trunks against the rails, and of new
-# driver nets beside an SRAM's edge. The halo step (halo_vias.tcl) also
-# extends one strap again in each round, since a strap's own extension
-# counts as a strap, and the nets beside the new shape are routed again.
-# The threshold-voltage ECO therefore reads the first round's result.
+# Its first runs put a BUFx12f at each net over 300 ps (13 nets) and their
+# routers stalled near 75 violations (core_eco2_1: 75 after 64 iterations;
+# core_eco2_2 and core_eco2_3, runs/core_eco2_2.rst), around the new buffers
+# (one group at an SRAM's edge). With the limit itself and the smaller
+# buffer, 5 nets changed and the router ended with no violation in 6
+# iterations (core_eco2_4).
 CORE_ECO2_INPUTS = $(CORE_ECO_INPUTS)
 CORE_ECO2_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                    $(CORE_ECO_COMMON_VARS) \
@@ -255,6 +255,9 @@ CORE_ECO2_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                    ECO_SPEF=5_2_route_eco.spef \
                    ECO_OUT=5_2_route_eco2.odb \
                    ECO_REPAIR='drivers hold' \
+                   ECO_HALO=0 \
+                   ECO_DRIVER_SLEW=320 \
+                   ECO_DRIVER_BUFFER=BUFx6f_ASAP7_75t_SL \
                    ECO_DRIVER_PREFIX=eco2_driver \
                    RUN_LOG_NAME_STEM=5_2_eco2
 CORE_ECO2_KEY = $(CORE_ECO2_VARS)
@@ -289,7 +292,7 @@ CORE_VT_HOLD_GUARD   := 5
 CORE_VT_SETUP_TARGET := 10
 CORE_VT_INPUTS = $(CORE_FLOW)/eco_vt.tcl $(CORE_FLOW)/eco_vt_apply.tcl $(CORE_SETTINGS)
 CORE_VT_VARS   = NUM_CORES=$(CORE_CORES) \
-                 ECO_IN=5_2_route_eco.odb \
+                 ECO_IN=5_2_route_eco2.odb \
                  ECO_OUT=5_2_route_vt.odb \
                  ECO_HOLD_GUARD=$(CORE_VT_HOLD_GUARD) \
                  ECO_SETUP_TARGET=$(CORE_VT_SETUP_TARGET) \
@@ -305,7 +308,7 @@ core-vt: $(CORE_RESULTS)/5_2_route_vt.odb
 # first session decides the swaps with extracted parasitics and lists them;
 # the second makes them on the untouched routed database (eco_vt.tcl gives
 # the reason).
-$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMPS)/vt.sum
+$(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco2.odb $(CORE_STAMPS)/vt.sum
 	rm -f $@ $(CORE_RESULTS)/5_2_route_vt_masters.txt
 	$(CORE_ORFS) $(CORE_VT_VARS) run
 	test -f $(CORE_RESULTS)/5_2_route_vt_masters.txt
@@ -313,8 +316,8 @@ $(CORE_RESULTS)/5_2_route_vt.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMP
 	test -f $@
 
 # The fill stage reads the threshold-voltage ECO's database under the
-# flow's name; the chain is detailed route, physical ECO (slew repair),
-# threshold-voltage ECO, fill.
+# flow's name; the chain is detailed route, two rounds of physical ECO
+# (slew repair), threshold-voltage ECO, fill.
 $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route_vt.odb
 	cp $< $(CORE_RESULTS)/5_2_route.odb
 	$(CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

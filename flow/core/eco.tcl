@@ -34,9 +34,20 @@ proc eco_slack {tag} {
 
 # Databases floorplanned before the floorplan stage extended the straps
 # (halo_vias.tcl) get the straps here; the nets near the new shapes are
-# routed again. On a database that has them, no strap changes.
+# routed again.
+# The procedure extends a strap by one rail a call: a strap whose end stood
+# two rails or more short of a halo's rail grows one rail more at every
+# call (the first round extended one VDD strap on a database whose floorplan
+# stage had run it, core_eco_10, and the second round one more,
+# core_eco2_1). A round on a database that an earlier round has handled
+# therefore leaves the straps alone (ECO_HALO=0), and its nets stay routed.
 source [file join [file dirname [info script]] halo_vias.tcl]
-set new_shapes [extend_halo_straps]
+set new_shapes {}
+if {![info exists ::env(ECO_HALO)] || $::env(ECO_HALO)} {
+  set new_shapes [extend_halo_straps]
+} else {
+  puts "Halo vias: left as the earlier round made them (ECO_HALO=0)"
+}
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics

@@ -255,8 +255,8 @@ on this machine (ci_fa71d24).
 | `make tile-final`, `make tile-views` | the tile to GDS, and its LEF, netlist and Liberty at SS, TT and FF, each corner written in a session of its own |
 | `make core-place`, `core-cts`, `core-grt`, `core-drt`, `core-route`, `core-final` | the top stage by stage, each redone only when its inputs' content changes; `core-drt` is the detailed router alone, on twelve threads (1 h 45 min in core_route_2) |
 | `make core-eco` | the slew repair on the detailed router's database, with extracted parasitics: repair_design, a buffer at the driver of each net still over 300 ps, hold to 3 ps, and only the changed nets and their neighbours' signal nets routed again (`5_2_route_eco.odb`) |
-| `make core-eco2` | a second round of the slew repair on the first round's result, with the parasitics extracted after its routing: a buffer at the driver of each net still over 300 ps and hold to 3 ps (`5_2_route_eco2.odb`). Not in the chain: its first run left 75 router violations (core_eco2_1, `runs/make_signoff_3.rst`) |
-| `make core-vt` | the threshold-voltage ECO on the slew repair's database: cells on paths under a 10 ps setup target, and drivers of nets over the slew limit, swapped to faster versions of the same footprint under a hold guard; no wire changes (`5_2_route_vt.odb`, which the fill and final stages read) |
+| `make core-eco2` | a second round of the slew repair on the first round's result, with the parasitics extracted after its routing: a BUFx6f at the driver of each net over the 320 ps limit and hold to 3 ps, straps left alone (`5_2_route_eco2.odb`; 5 buffers, router clean in 6 iterations, core_eco2_4, `runs/core_eco2_2.rst`). Its first runs, with 13 BUFx12f at nets over 300 ps, stalled near 75 router violations (core_eco2_1 to core_eco2_3) |
+| `make core-vt` | the threshold-voltage ECO on the second slew-repair round's database: cells on paths under a 10 ps setup target, and drivers of nets over the slew limit, swapped to faster versions of the same footprint under a hold guard; no wire changes (`5_2_route_vt.odb`, which the fill and final stages read) |
 | `make core-views` | the top's LEF, netlist, SPEF, GDS and Liberty at SS, TT and FF |
 | `make tile-check`, `make core-check` | the floorplan and scan check; `tile-check-fault` and `core-check-fault` show it failing on a broken database |
 | `make mix-tile`, `make mix-core` | the clock-gating and SLVT shares of a database; `mix-fault` shows the check failing |
