@@ -140,3 +140,17 @@ core_signoff_11,2026-12-24,b55c5a4,dfc_core,sign-off of core_final_9 in make_sig
 core_reports_5,2026-12-24,b55c5a4,both,own checks on the final databases in make_signoff_4 pass (floorplan; SLVT; gating; scan flush; reset; power ratios; IR; clock report),,,,,,,
 flat_timing_5,2026-12-24,b55c5a4,both,flat timing in make_signoff_4: -3.1 setup at SS and -2.5 hold at FF (missed),-3.1,-5.6,-2.5,,,,
 make_signoff_4,2026-12-24,b55c5a4,both,make signoff on make_signoff_3's build folder (83 min 49 s): tile SIGNOFF PASS; top SIGNOFF OPEN; flat timing step failed,,,,,,,
+core_eco2_2,2026-12-24,09e67c3+,dfc_core,second slew round with the halo step off (13 BUFx12f); router 1394 then 75 and DRT-1231; stopped,-73.15,,4.02,,75,,
+core_eco2_3,2026-12-24,09e67c3+,dfc_core,second slew round with BUFx6f (13 buffers); router 1553 then 84 and DRT-1231; stopped,-73.15,,3.63,,84,,
+core_eco2_4,2026-12-24,7b3f10b,dfc_core,second slew round on nets over 320 ps (5 BUFx6f); router clean in 6 iterations; no slew or capacitance violator by its extraction,-72.92,-3953.63,4.02,,0,,
+core_grt_17,2026-12-24,09e67c3+,dfc_core,trial: port-register taps at the tree stage (6 taps; tree stage -20.32/+10.00); global route's first hold pass put 7319 buffers; stopped,-1195.88,-60938.33,-77.26,,,,
+core_grt_18,2026-12-24,09e67c3+,dfc_core,trial: as core_grt_17 with the first hold pass off; second hold pass at -31.6 ps after 751 buffers; stopped,-271.09,,-85.64,,,,
+ci_7b3f10b,2026-12-24,7b3f10b,both,CI from a clean clone of the head with an empty HOME (21 min 0 s),,,,,,,
+tile_signoff_10,2026-12-24,7b3f10b,dfc_tile,sign-off in make_signoff_5: SIGNOFF PASS (tile_signoff_9's figures),18.61,0,5.71,,0,,
+core_eco_vt_9,2026-12-24,7b3f10b,dfc_core,threshold-voltage ECO on core_eco2_4 (1641 swaps; no slew driver left),10.42,0,4.02,,,,
+core_final_10,2026-12-24,7b3f10b,dfc_core,final and GDS in make_signoff_5 (flow report: no slew or capacitance violation),10.42,0,,,,80437,
+core_signoff_12,2026-12-24,7b3f10b,dfc_core,sign-off of core_final_10 (make signoff-core after make_signoff_5's step was killed for memory): SIGNOFF OPEN (30 passed; clocks open; electrical passes),6.2,0,4.0,,0,12704.4,80323
+core_reports_6,2026-12-24,7b3f10b,both,own checks on the final databases in make_signoff_5 pass (floorplan; SLVT; gating; scan flush; reset; power ratios; IR; clock report),,,,,,,
+flat_timing_6,2026-12-24,7b3f10b,both,flat timing on core_final_10: -2.9 setup at SS and -2.5 hold at FF (missed),-2.9,-5.3,-2.5,,,,
+ir_levels_6,2026-12-24,7b3f10b,both,IR drop of both levels added: 2.31% VDD and 2.04% VSS against 3%,,,,,,,
+make_signoff_5,2026-12-24,7b3f10b,both,make signoff from the threshold-voltage ECO on; top sign-off step killed for memory and run again by hand with the last step,,,,,,,

@@ -13,7 +13,7 @@ the APB registers and twelve SRAM macros.
 ![Routed tile](runs/dfc_tile_final.png)
 
 The routed tile is shown above (tile_signoff_3). The top of this build
-(core_final_7), with the tiles, the SRAM spine and the pins, is in
+(core_final_10), with the tiles, the SRAM spine and the pins, is in
 [runs/dfc_core.png](runs/dfc_core.png).
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
@@ -25,25 +25,28 @@ violation in 2 h 9 min (core_route_3), then a slew repair on the routed
 database that keeps the routes of every untouched net (`make core-eco`,
 `flow/core/eco.tcl`: 104 buffers and 14 resized cells, the changed nets and
 their neighbours' signal nets routed again with no violation in 1 h 9 min;
-core_eco_9), a threshold-voltage ECO (`make core-vt`,
-`flow/core/eco_vt.tcl`: 1,651 cells swapped to faster versions of the
-same footprint, so no wire changes; core_eco_vt_6) and the final stage,
-which writes the GDS (core_final_7). The sign-off command's run on it
-(core_signoff_10, runs/core_signoff_10.rst; repeated to the last digit by core_signoff_11, from an empty build folder) ends SIGNOFF OPEN: 29 checks
-pass, record included, and only clocks and electrical are open, each with
-its row in `signoff/pending`. Setup is met at every corner (+2.9 ps at SS,
-+119.3 ps at TT, +171.0 ps at FF), hold at every corner in both modes
-(+4.0 ps at FF), and output setup and the minimum pulse width; IR drop,
-DRC, LVS, routing, the bench, coverage, mutants, the SDC checks and the
-netlist checks pass. The misses left are the slew limit on one pin at SS
-(`wire47978/A`, 0.3266 ns against 0.32 ns; 15 pins before the slew repair,
-core_signoff_9), clock slew at TT on 963 flop clock pins (up to 248.9 ps
-against 60 ps) and port skew at SS (97.6 ps against 44.45 ps). Flat timing
-across the hierarchy, the project's own check, misses setup by 3.1 ps at
-SS and hold by 2.5 ps at FF on paths into tiles that the sign-off run,
-through the tile's timing view, reads as met (flat_timing_4). The table
-below gives the state of each target; the open items are listed in
-`signoff/pending` and under "Open" below. The RTL is frozen at commit
+core_eco_9), a second round of that repair on nets still over the slew
+limit by their extracted routes (`make core-eco2`: 5 buffers, routed again
+with no violation; core_eco2_4), a threshold-voltage ECO (`make core-vt`,
+`flow/core/eco_vt.tcl`: 1,641 cells swapped to faster versions of the
+same footprint, so no wire changes; core_eco_vt_9) and the final stage,
+which writes the GDS (core_final_10). The sign-off command's run on it
+(core_signoff_12, runs/make_signoff_5.rst) ends SIGNOFF OPEN: 30 checks
+pass, record and electrical included, and only clocks is open, with its
+row in `signoff/pending`. Setup is met at every corner (+6.2 ps at SS,
++119.4 ps at TT, +171.7 ps at FF), hold at every corner in both modes
+(+4.0 ps at FF), and output setup and the minimum pulse width; the slew
+and capacitance limits (15 pins over before the slew repair,
+core_signoff_9; 1 after its first round, core_signoff_10 and
+core_signoff_11), IR drop, DRC, LVS, routing, the bench, coverage,
+mutants, the SDC checks and the netlist checks pass. The misses left are
+clock slew at TT on 963 flop clock pins (up to 249.2 ps against 60 ps)
+and port skew at SS (97.6 ps against 44.45 ps; at TT and FF too). Flat
+timing across the hierarchy, the project's own check, misses setup by
+2.9 ps at SS and hold by 2.5 ps at FF on paths into tiles that the
+sign-off run, through the tile's timing view, reads as met
+(flat_timing_6). The table below gives the state of each target; the open
+items are listed in `signoff/pending` and under "Open" below. The RTL is frozen at commit
 ab555d4 (`runs/rtl_freeze.rst`).
 
 ## Targets against measured results
@@ -54,25 +57,25 @@ run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | +2.9 ps at SS with extracted parasitics (upd_in_data[87] into its beat register), +119.3 ps at TT, +171.0 ps at FF; output setup met (core_signoff_10), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -3.1 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_4) |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_10); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_4) |
-| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_10) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | +6.2 ps at SS with extracted parasitics, +119.4 ps at TT, +171.7 ps at FF; output setup met (core_signoff_12), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -2.9 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_6) |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_12); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_6) |
+| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_12) |
 | Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_10); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_7, core_reports_4) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
 | Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes on the final database (core_final_7, core_reports_4) |
 | Outline | 1.2:1 | square tile | die 414.720 x 345.600 um, 1.200:1 (core_final_7, core_reports_4) |
 | Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_final_7, core_reports_4) |
 | Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_final_7, core_reports_4) |
-| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_6) | M7 blocked over 33.9% of the core (core_final_7, core_reports_4); global route with no overflow (core_grt_13, repeated in core_route_3's chain); detail-routed with no violation (core_route_3), and again after the slew repair (core_eco_9); `routing` passes (core_signoff_10) |
-| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_6) | 1.87% VDD, 1.38% VSS at the 50 um bumps, against 2% (core_signoff_10); with the tile's, 2.31% VDD and 2.04% VSS against 3% (ir_levels_4) |
+| Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_6) | M7 blocked over 33.9% of the core (core_final_7, core_reports_4); global route with no overflow (core_grt_13, repeated in core_route_3's chain); detail-routed with no violation (core_route_3), and again after each slew-repair round (core_eco_9, core_eco2_4); `routing` passes (core_signoff_12) |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_6) | 1.87% VDD, 1.38% VSS at the 50 um bumps, against 2% (core_signoff_12); with the tile's, 2.31% VDD and 2.04% VSS against 3% (ir_levels_6) |
 | Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.6%, half rate 56.9% of the workload's 156.0 mW, SRAMs left out, with the final netlist's own activity (power_loads_4) |
 | Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_7, core_reports_4) |
-| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 5.0% after the ECOs (core_final_7, core_reports_4) |
+| SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 5.0% after the ECOs (core_final_10, core_reports_6) |
 | Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (tile_signoff_3) | |
-| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_6) | `drc` and `lvs` pass (core_signoff_10) |
-| Slew and capacitance limits (sign-off `electrical`) | Liberty's and the SDC's, 0.32 ns slew | met (tile_signoff_6) | **open**: 1 pin over at SS (`wire47978/A`, 0.3266 ns), none at TT or FF (core_signoff_10; 15, 5 and 3 before the slew repair, core_signoff_9); capacitance met |
-| Clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | met (tile_signoff_6) | **open**: 248.9 ps, 963 of 14,736 flop clock pins over (core_signoff_10) |
-| Port-register skew (sign-off `clocks`) | within 5% of the period (44.45 ps) of the mean, every corner | met (tile_signoff_6) | **open**: 97.6 ps at SS (44 of 456 over), 76.2 ps at TT, 65.4 ps at FF (core_signoff_10) |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_6) | `drc` and `lvs` pass (core_signoff_12) |
+| Slew and capacitance limits (sign-off `electrical`) | Liberty's and the SDC's, 0.32 ns slew | met (tile_signoff_6) | met: `electrical` passes (core_signoff_12), after the second slew-repair round (1 pin over at SS after the first, core_signoff_10; 15, 5 and 3 at SS, TT and FF before the repair, core_signoff_9); capacitance met |
+| Clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | met (tile_signoff_6) | **open**: 249.2 ps, 963 of 14,736 flop clock pins over (core_signoff_12) |
+| Port-register skew (sign-off `clocks`) | within 5% of the period (44.45 ps) of the mean, every corner | met (tile_signoff_6) | **open**: 97.6 ps at SS (47 of 456 over), 76.2 ps at TT, 65.4 ps at FF (core_signoff_12) |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d) |
 
 Commits of the runs named above (from `runs/table.csv`): tile_signoff_6
@@ -81,7 +84,9 @@ ae35d60; core_grt_13 at b2082b1 with uncommitted changes (the row says so);
 core_signoff_4 at 4fa3d60; core_signoff_9 and tile_signoff_7
 (make_signoff_2) at fc56799; core_eco_9, core_eco_vt_6, core_final_7,
 core_signoff_10, core_reports_4, flat_timing_4, power_loads_4 and
-ir_levels_4 at 72db027; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+ir_levels_4 at 72db027; core_eco2_4, core_eco_vt_9, core_final_10,
+core_signoff_12, core_reports_6, flat_timing_6 and ir_levels_6
+(make_signoff_5) at 7b3f10b; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
 their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -94,18 +99,17 @@ four (specification, section 11, and the design review).
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's misses at sign-off (core_signoff_10): 1 pin over the slew
-  limit at SS, `wire47978/A` at 0.3266 ns against 0.32 ns, the input of a
-  length buffer that the slew repair added and whose new route came out
-  slower than the placement estimate by which the repair sized it
-  (runs/core_eco_1.rst, section 11); none at TT or FF. A second round of
-  the repair on its own result (`make core-eco2`, core_eco2_1) put 13
-  buffers at drivers and left no net over the limit by its extraction, but
-  its router ended with 75 violations after 64 iterations (clock trunks
-  against the rails, new nets at an SRAM's edge), so it is out of the
-  chain (runs/make_signoff_3.rst); its halo step also extends one strap
-  again in each round, which has not been mended. Clock slew at TT up to
-  248.9 ps on 963 of 14,736 flop clock pins (1,349 pins and 395 ps before
+- The top's misses at sign-off (core_signoff_12) are in the clocks check
+  alone. The slew limit is now met: a second round of the slew repair on
+  the first round's result (`make core-eco2`, core_eco2_4,
+  runs/core_eco2_2.rst) put a BUFx6f at the driver of each of the 5 nets
+  over 320 ps by its extracted routes, `wire47978/A`'s among them, and its
+  router ended with no violation; its earlier runs with 13 BUFx12f stalled
+  near 75 violations around the new buffers (core_eco2_1 to core_eco2_3).
+  The halo step (`flow/core/halo_vias.tcl`) still extends a strap by one
+  rail at each call, so the second round does not call it (`ECO_HALO=0`);
+  the procedure itself has not been mended. Clock slew at TT up to
+  249.2 ps on 963 of 14,736 flop clock pins (1,349 pins and 395 ps before
   the tree stage split the wide leaves). The cause: the tree builder puts
   the buffer of many compact gated leaves (link queue entries, update
   engine, collector) at a branch point 80 to 90 um from their flops, so the
@@ -117,8 +121,8 @@ Each miss stands in `signoff/pending` with its figure. In short:
   (the leaf buffer moved to its loads, core_grt_16), but lost setup at
   global route (-66.95 and -48.21 ps against -11.89); neither is in the
   flow, routed or signed off.
-  Port-register skew of 97.6 ps at SS against 44.45 ps, with 44 of 456 port
-  registers over, the latest `u_fwd_tx.link_valid` at 716.6 ps against a
+  Port-register skew of 97.6 ps at SS against 44.45 ps, with 47 of 456 port
+  registers over (44 before the second slew round), the latest `u_fwd_tx.link_valid` at 716.6 ps against a
   mean of 619.0 ps. Both clock misses need changes to the tree. A scratch
   probe of the final top at SS, with sign-off's parasitics, took the
   registers on timing paths from the input ports and to the output ports
@@ -128,8 +132,17 @@ Each miss stands in `signoff/pending` with its figure. In short:
   (`u_fwd_tx.link_valid`, `u_grad_rx.in_valid` and `link_credit`,
   `u_fwd_tx.credit_in`, `u_fwd_rx.in_valid` and `link_credit`, 65 to 110
   ps after the probe's mean), on leaves at the ends of the register tree.
-  Balancing them needs the tree built with the port registers as one
-  group; that has not been done.
+  With sign-off's own arrivals and mean, 42 of the probe's 442 port
+  flops lie outside the window: those six link control registers (51 to
+  98 ps late) and 36 update beat registers 0 to 7 ps early
+  (runs/core_grt_17.rst). A tree-stage step that gives each late group a
+  buffer of its own, tapped from the register tree's ancestor net whose
+  arrival comes closest to the mean, brought them to the mean at the tree
+  stage with no setup lost there (core_grt_17), but the global-route
+  stage's hold passes then behaved differently from the committed run's
+  (7,319 hold buffers at a 25 ps margin; with that pass off, 7,747
+  endpoints under the next pass's 20 ps margin, core_grt_18). Both trials
+  were stopped; the step is not in the flow (its patch is in runs/).
 - The slew repair (`make core-eco`, core_eco_9) keeps the detailed
   router's wires of every net it does not change. An earlier form of the
   stage, with the clock leaves split and the whole top routed again
@@ -181,7 +194,15 @@ Each miss stands in `signoff/pending` with its figure. In short:
   check and fault run as before, and flat timing's step listed as failed
   (flat_timing_5: -3.1 / -2.5 ps). Every result of the design has thus been
   rebuilt from an empty build folder by `make signoff`, in two runs at two
-  commits.
+  commits. `make signoff` at commit 7b3f10b (make_signoff_5,
+  runs/make_signoff_5.rst) rebuilt the top from the threshold-voltage ECO
+  on, after the second slew-repair round had been run by its own command
+  line (core_eco2_4); its top sign-off step was killed for want of memory
+  while other jobs ran beside it, so that step (core_signoff_12, 49 min 24
+  s, alone) and the target's last step were run again by hand in the
+  target's order. The stages from the second slew-repair round on have
+  therefore not yet been rebuilt by one `make signoff` from an empty build
+  folder.
 - The push skid register's clock comes late through the tree hook's skew
   buffers, so its hold and setup windows conflict: the global-route stage's
   last hold pass put an HB4 delay cell on the D pin of `skid_data[104]`,
