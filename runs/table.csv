@@ -154,3 +154,4 @@ core_reports_6,2026-12-24,7b3f10b,both,own checks on the final databases in make
 flat_timing_6,2026-12-24,7b3f10b,both,flat timing on core_final_10: -2.9 setup at SS and -2.5 hold at FF (missed),-2.9,-5.3,-2.5,,,,
 ir_levels_6,2026-12-24,7b3f10b,both,IR drop of both levels added: 2.31% VDD and 2.04% VSS against 3%,,,,,,,
 make_signoff_5,2026-12-24,7b3f10b,both,make signoff from the threshold-voltage ECO on; top sign-off step killed for memory and run again by hand with the last step,,,,,,,
+ci_dbd61a1,2026-12-24,dbd61a1,both,CI from a clean clone of the head with an empty HOME (20 min 38 s),,,,,,,

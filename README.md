@@ -151,22 +151,29 @@ Each miss stands in `signoff/pending` with its figure. In short:
   nets it changes by placement estimates, and a driver buffer is placed at
   the driver whatever the route: the one slew miss left comes from that.
 - The threshold-voltage ECO (`make core-vt`) met setup without changing a
-  wire: 1,651 cells swapped on the slew repair's database (core_eco_vt_6),
-  SLVT 5.0% of cells. Its hold guard reads the session's incremental
+  wire: 1,641 cells swapped on the second slew-repair round's database
+  (core_eco_vt_9; 1,651 on the first round's, core_eco_vt_6), SLVT 5.0% of
+  cells. Its hold guard reads the session's incremental
   timing after each swap, which was seen wrong for setup in the same
   session (runs/core_eco_vt_1.rst); the figures of record are the final
   stage's and sign-off's, which read hold met. Sign-off reads the
-  input-port paths about 7 ps worse than the stage (+2.9 against +10.25
-  ps), since it sets each corner's input delays from that corner's own
+  input-port paths a few ps worse than the stage (+6.2 against +10.42 ps
+  in core_signoff_12, +2.9 against +10.25 ps in core_signoff_10), since it sets each corner's input delays from that corner's own
   mean clock arrival; the stage's 10 ps target covers that.
-- Flat timing across the hierarchy (flat_timing_4) reads setup -3.1 ps at
-  SS (-2.5 ps before the slew repair, flat_timing_3) on the credit hold
+- Flat timing across the hierarchy (flat_timing_6) reads setup -2.9 ps at
+  SS (-3.1 ps in flat_timing_4 and flat_timing_5, -2.5 ps before the slew
+  repair, flat_timing_3) on the credit hold
   path of review finding R1 from `u_sequencer.hold` into tile 10's input
   clock-gate enable, and hold -2.5 ps at FF in both modes from the top's
   weight registers into tile 4's `input_weight[35]`. The sign-off run
   through the tile's timing view reads both as met; the flat run reads the
   tile's inside from its netlist and SPEF. Both stand in `signoff/pending`
-  under `flat_timing`.
+  under `flat_timing`. A scratch probe of core_final_9 with the flow's
+  parasitics read the same credit hold path into `u_tile_10/hold` at
+  +27.0 ps through the tile's view, about 30 ps more than flat timing; a
+  tile view written in a scratch session from sign-off's tile SPEF gave the
+  same setup and hold arcs on that pin to the last digit, so the tile's
+  extraction is not the cause. The cause has not been found.
 - `make signoff` ran as one command from end to end (make_signoff_2,
   commit fc56799, 1 h 57 min, runs/make_signoff_2.rst), on the build
   folder of the earlier runs: the content of every stage's inputs was
