@@ -72,7 +72,7 @@ The findings are listed below with the test or run that covers each.
        keep stash slots for samples the core dropped.
      - high
      - ``rst_n`` resets a region shared with the link partners, which release
-       within 16 cycles of each other. Senders restart at zero credits,
+       within 15 cycles of each other. Senders restart at zero credits,
        receivers grant their depth from 16 cycles after release, and every
        sample in flight in the region is dropped.
      - ``reset_clk`` run (mid-traffic, with the neighbour models, credits,

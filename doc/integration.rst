@@ -5,11 +5,12 @@ Polegate-DFC Integration Notes
 1 The core on the wafer
 =======================
 
-Polegate-DFC is a hard macro with an outline of about 484 by 404 um (derived
-from the estimates, final after the first synthesis), placed in a regular array
-on the wafer. Its west and east neighbours are the cores of the previous and the next
-layer, normally copies of the same macro, and the update engine lies to its
-south. Clock, resets and scan come from the north. The core is delivered with the
+Polegate-DFC is a hard macro with a die of 414.720 by 345.600 um as built,
+placed in a regular array on the wafer. Its west and east neighbours are the
+blocks of the previous and the next layer. A copy of this core cannot be a
+direct link partner, because its vectors are 128 flits on ``fwd_in`` and
+``grad_out`` and 32 flits on ``fwd_out`` and ``grad_in``. The update engine
+lies to its south. Clock, resets and scan come from the north. The core is delivered with the
 views of section 6 and is integrated as a black box with its Liberty models.
 
 2 What the core needs from its neighbours
@@ -20,9 +21,10 @@ views of section 6 and is integrated as a black box with its Liberty models.
 
 ``rst_n`` is the reset of a wafer region. Every link of the core must end in a
 core of the same region, so that both ends of a link are reset together, and the
-partners at the two ends of a link must release ``rst_n`` within 16 ``clk``
-cycles of each other. A reset drops all samples in flight in the region. A link
-that crosses a region boundary, or a partner released later than 16 cycles, can
+partners at the two ends of a link must release ``rst_n`` within 15 ``clk``
+cycles of each other (Polegate-DFC Protocol Model, section 2.1, gives the
+reason). A reset drops all samples in flight in the region. A link
+that crosses a region boundary, or a partner released later than 15 cycles, can
 lose or duplicate credits, and the core then stalls or overruns its partner.
 
 2.2 Link start
@@ -30,9 +32,10 @@ lose or duplicate credits, and the core then stalls or overruns its partner.
 
 After reset each sender starts with zero credits, and each receiver grants its
 buffer depth one pulse a cycle, starting 16 cycles after its reset ends. The core
-grants 48 credits on each receiving link. A partner that is not a copy of this
-core (at either end of the layer pipeline) must follow the same rules and must
-take up to 48 credits. The flit, tag and vector rules are given in
+grants 48 credits on each receiving link. Every partner follows the same rules
+and takes up to 48 credits. The upstream partner keeps at most 16 samples in
+flight: it sends the first flit of sample n+16 only after it has received the
+last ``grad_out`` flit of sample n. The flit, tag and vector rules are given in
 :doc:`interface`.
 
 2.3 Update engine
@@ -45,7 +48,9 @@ that is held, and a half 1 sent after the reset is dropped. After every ``clk``
 reset the engine must therefore resend its last completed word and any word
 whose half 0 it had sent. A push beat that the engine does not take keeps its
 gradient bank busy, and with both banks busy the ``grad_in`` credits stop, so
-the engine's pace on ``upd_out`` limits the backward rate.
+the engine's pace on ``upd_out`` limits the backward rate. The engine must take
+push beats whether or not one of its weight words waits, because a waiting word
+can depend on backward traffic that only the push lets through.
 
 2.4 APB master
 --------------
@@ -88,11 +93,8 @@ north   ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``,   88      M5
         ``test_mode``, ``scan_in``, ``scan_out``
 ======  ========================================================  ======  =====
 
-Each bit of ``fwd_out`` on the east edge lies at the same height as the same bit
-of ``fwd_in`` on the west edge, and likewise ``grad_in`` against ``grad_out``.
-So two copies of the core placed side by side meet pin to pin, and the links
-between them are straight. North and south pins avoid the M7 stripes reserved
-for the fabric (section 5).
+The pin script places the link pins by edge only. North and south pins avoid
+the M7 stripes reserved for the fabric (section 5).
 
 The ports are timed with the budgets and the drivers and loads given in
 :doc:`interface`: 355 ps on the links, 445 ps on the update port and 2.5 ns on
@@ -129,14 +131,14 @@ the way to the sign-off of both levels.
 View                     Contents                          Target                  Status
 =======================  ================================  ======================  ==============================
 Tile GDS                 layout of the tile                ``make tile-final``     built and signed off
-                                                                                   (tile_signoff_3)
+                                                                                   (tile_signoff_11)
 Tile views               LEF, netlist, SDC, SPEF and       ``make tile-views``     built from the routed tile
                          Liberty at SS, TT and FF
-Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``     not built: the top is not
-                         netlist, SDC, SPEF and Liberty                            routed yet
-                         at SS, TT and FF
-Power report             standard-cell power at TT for     ``make power-loads``    not run: needs the final top
-                         full load, idle and half rate
+Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``     built from the routed top
+                         netlist, SDC, SPEF and Liberty                            (core_final_11); its sign-off
+                         at SS, TT and FF                                          state is in the README
+Power report             standard-cell power at TT for     ``make power-loads``    run on the routed top
+                         full load, idle and half rate                             (power_loads_5)
 =======================  ================================  ======================  ==============================
 
 The tile's views are in ``build/dfc_tile/views`` and the core's in

@@ -7,9 +7,10 @@ Polegate-DFC Interface
 
 The core has four credit links to its west and east neighbours, an update port
 each way to the update engine, an APB slave for configuration, and the clock,
-reset and scan pins. Each input goes straight into a plain register and each
-output comes straight from a flop, so each port path ends at one register inside
-the core. The APB outputs come from ``pclk`` flops, all other clocked ports
+reset and scan pins. Each input except ``upd_out_ready`` goes straight into a
+plain register and each output comes straight from a flop, so each port path
+ends at one register inside the core. ``upd_out_ready`` reaches two clock-gate
+enables through at most two gates (Polegate-DFC Links, section 4.5). The APB outputs come from ``pclk`` flops, all other clocked ports
 belong to ``clk``.
 
 1.1 Port table
@@ -283,8 +284,8 @@ their reset synchronizers.
 The specification takes each input as driven by an ASAP7 ``BUFx4_ASAP7_75t_R``
 of the neighbour, clock inputs included, and each output as loaded with 10 fF of
 wire plus the input of one ``BUFx4_ASAP7_75t_R`` (about 0.5 fF in the kit). The
-link partners are copies of this core and the update engine and APB master sit
-beside it, so each port faces a registered port of a similar block across a
+link partners, the update engine and the APB master are blocks placed beside
+the core, so each port faces a registered port of a similar block across a
 short wire. A four-times buffer is the port buffer such a block has, strong
 enough for the wire and small enough that the budgets are not met by an
 unrealistic drive.
@@ -316,12 +317,14 @@ Link          Flits    Values           Order
 ============  =======  ===============  ==========================================
 ``fwd_in``    128      x[0..255]        the next slot in sequence
 ``fwd_out``   32       y[0..63]         in the order the samples went forward
-``grad_in``   32       dy[0..63]        the oldest sample forward and not yet back
+``grad_in``   32       dy[0..63]        the oldest sample forward and not yet
+                                        back, after its ``fwd_out`` vector
 ``grad_out``  128      dx[0..255]       in the order the samples went forward
 ============  =======  ===============  ==========================================
 
 The flits of one vector need not be on consecutive cycles, and the vectors of
-different samples never interleave on one link.
+different samples never interleave on one link. A sample's gradient vector
+starts only after the last flit of its ``fwd_out`` vector has left the core.
 
 2.2 Credits
 -----------
@@ -401,9 +404,10 @@ the ``grad_in`` credits stop.
 4 Registers
 ===========
 
-The APB slave follows APB3 with ``pready`` and ``pslverr``. An access takes about
-8 ``pclk`` cycles, because it crosses to the ``clk`` domain and back through a
-four-phase handshake, and a master must not count on a fixed number. Addresses
+The APB slave follows APB3 with ``pready`` and ``pslverr``. An access takes 6
+``pclk`` cycles, or 7 when a synchronizer resolves late, because it crosses to
+the ``clk`` domain and back through a four-phase handshake (Polegate-DFC
+Registers, section 3.1), and a master must not count on a fixed number. Addresses
 are byte addresses and word aligned. An access to any address not listed below
 ends with ``pslverr``. No register clears on read. The registers are summarized
 below, and :doc:`registers` describes each field.
@@ -522,10 +526,11 @@ is correct, and the testbench accepts each of them.
        and the ``grad_in`` credits stop.
    * - An APB access during a ``clk`` reset
      - The access ends with ``pslverr`` and ``prdata`` 0 and has no effect. An
-       access that overlaps the start of the reset, or starts within three
-       ``pclk`` cycles after its end (the reset is seen through a synchronizer),
-       either completes normally or ends with ``pslverr``, and a write that ends
-       with ``pslverr`` may or may not have taken effect. Repeating the access
+       access that overlaps the start of the reset, or whose setup phase begins
+       less than two ``pclk`` cycles after ``rst`` falls (Polegate-DFC
+       Specification, section 7.2), either completes normally or ends with
+       ``pslverr``, and a write that ends with ``pslverr`` may or may not have
+       taken effect; one that begins later is carried out. Repeating the access
        is harmless, because no register clears on read and a repeated write
        leaves ``CTRL`` as the first one did. A repeated write of 1 to ``ERROR``
        also clears a flag that was set again in between.

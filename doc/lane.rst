@@ -11,8 +11,9 @@ partial sums. It contains the multiplier (``dfc_bf16_multiply``), an addend
 register, the four-stage FP32 adder (``dfc_fp32_add``) closed into a four-cycle
 ring, the drain control that reduces the partial sums through the same adder,
 and the BF16 rounding of the result. A tile (``dfc_tile``) contains the tile
-input registers, four lanes and the two 33-bit stages of the result chain, which
-double as the tile's 64-bit result register.
+input registers, its lanes (four in this build) and the 33-bit stages of the
+result chain, which double as the tile's result register (two stages and 64
+bits at four lanes; section 3.3 gives the rule for any lane count).
 
 The arithmetic follows the rules of the specification, section 2, bit for bit.
 
@@ -123,6 +124,11 @@ result in the tile result register, flit A on ``chain_out``     15    t+12
 flit B on ``chain_out``                                         16    t+13
 ==============================================================  ====  =====
 
+A tile of L lanes has (L+1)/2 chain stages. Flit f carries lane 2f in bits
+15:0 and lane 2f+1 in bits 31:16, and a lane that does not exist reads 0x0000.
+The flits leave on consecutive cycles from edge 15 (flit C after edge 17 at
+five lanes), and the ``chain_in`` train follows them.
+
 After the load the result chain shifts on every edge, whether ``hold`` is high
 or not. The row-3 tile of a column therefore delivers its flit A in the cycle
 after edge 15 and the eight flits of the column follow on consecutive cycles.
@@ -173,7 +179,8 @@ lasts. The tile input registers load nothing while ``hold`` is high.
 The tile registers ``rst`` once (``tile_rst``) and drives its lanes and its
 control flops with it. Reset clears every valid, flag and counter, so a wave
 in progress is dropped and nothing is delivered from it. Data registers are not
-reset.
+reset. An operation offered in the first cycle with ``rst`` low is dropped. The
+first operation may be offered in the second cycle.
 
 6 Clock gates
 =============

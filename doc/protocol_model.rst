@@ -66,9 +66,12 @@ plan:
 * A backward wave frees its bank and the sample's stash slot when its results
   have passed the collector.
 * A region reset holds both cores and both partners. Each of the four leaves
-  reset on its own, in any order. A receiver grants its depth only after both
-  ends of its link have left reset, because the grant starts 16 cycles after
-  release and the release skew is at most 16 cycles.
+  reset on its own, in any order, within 15 cycles of each other. A sender
+  counts a credit pulse only in a cycle with ``rst`` low, and ``rst`` falls at
+  edge 4, or edge 5 when the reset synchronizer resolves late (Polegate-DFC
+  Specification, section 7.2). A receiver's first pulse comes at its own edge
+  20, so with at most 15 cycles between the releases it always finds the
+  sender out of reset, and each sender holds exactly the depth once granted.
 
 2.2 Sizes
 ---------
@@ -330,8 +333,10 @@ follows them.
 * A vector whose stash slot is still busy, or whose gradients find both banks
   busy, waits in the receive buffer and withholds credits. The receive buffer
   therefore does not drain regardless of the lanes. It drains because the
-  samples in flight in a core are a subset of those in its upstream neighbour,
-  whose stash has the same size.
+  upstream partner keeps at most 16 samples in flight (Polegate-DFC Integration
+  Notes, section 2.2): it sends the first flit of sample n+16 only after it has
+  received the last ``grad_out`` flit of sample n, which leaves the core after
+  sample n's stash slot, the one that sample n+16 takes, has been freed.
 * A started wave does wait for credits through the hold, though never for input
   or queue room. This cannot deadlock because the receive buffers drain
   independently of the waves.

@@ -182,11 +182,11 @@ access already answered before the reset ends normally with its answer. After
 register file never carries out a request that is left over from before the
 reset.
 
-The ``pclk`` side sees the reset through a synchronizer, so an access that
-starts within one ``pclk`` cycle after ``rst`` falls can still end with
-``pslverr``. An access whose setup phase begins two or more ``pclk`` cycles after
-``rst`` falls is carried out. All registers return to their reset values with
-``rst``.
+The ``pclk`` side sees the reset through a synchronizer, one ``clk`` cycle
+behind ``rst`` and sampled at the setup edge; the window in which an access
+after the reset may still end with ``pslverr`` is given in the interface
+(Polegate-DFC Interface, section 6). All registers return to their reset values
+with ``rst``.
 
 3.5 Reset of ``pclk`` alone
 ---------------------------

@@ -392,7 +392,8 @@ shift      1            1              both clocks at 10 ns, every clock gate pa
 
 ``pclk`` crosses to ``clk`` only through the four-phase handshake of the APB
 slave, whose request and acknowledge each pass a two-flop synchronizer
-(``dfc_sync``).
+(``dfc_sync``). ``pclk`` may stop between APB accesses. The core runs without
+it, and the first access after ``pclk`` restarts completes normally.
 
 7.2 Reset path
 --------------
@@ -427,8 +428,8 @@ resettable flop, so all reset registers are clocked during reset.
 --------------------------
 
 ``rst_n`` is the reset of a wafer region, shared by the core and the partners at
-the far end of its four links, which release within 16 cycles of each other. A
-reset of ``clk`` alone, with ``pclk`` running, has these effects:
+the far end of its four links, which release within 15 ``clk`` cycles of each
+other. A reset of ``clk`` alone, with ``pclk`` running, has these effects:
 
 * Every sample in flight in the region is dropped. Credits, receive buffers,
   output queues and gradient banks are cleared, and all stash slots are freed.
@@ -463,7 +464,8 @@ floorplan (runs tile_synth_1, core_synth_1 and tile_place_1) and from the
 specification's starting utilizations (58% in the tiles, 54% at the top with
 macros and tiles). They are derived in the table below. The scan swap adds
 0.073 um2 to each flop. The floorplan scripts compute the same figures from the
-synthesized areas, so each later synthesis replaces them.
+synthesized areas, so each later synthesis replaces them: the die as built from
+the current synthesis is 414.720 by 345.600 um.
 
 ==============================  ===================================================
 Item                            Derivation

@@ -72,8 +72,11 @@ of either sign or subnormals, so the backward mask is exercised.
 
 A ``clk`` reset is the reset of a wafer region. The bench asserts ``rst_n`` and
 the resets of all four partners together, and releases the partners at the
-offsets below. The offsets stay within the specification's 16 cycles, and the
-west receiver's first credit reaches the core in its first cycles out of reset.
+offsets below. Two offsets are 16 cycles, one beyond the specification's 15
+(Polegate-DFC Specification, section 7.3): the simulated reset synchronizer resolves at the nominal edge,
+where the west receiver's first credit still reaches the core in its first
+cycle out of reset. The late resolution, for which the limit is 15, is not
+simulated.
 
 =================================  ==============================
 Partner                            Release against ``rst_n``

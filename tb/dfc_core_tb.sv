@@ -28,8 +28,10 @@ module dfc_core_tb;
   localparam int    NUMERICS_WORDS    = 16384 + NUMERICS_SAMPLES * 640 + NUMERICS_SAMPLES;
 
   // Release of each neighbour relative to the core after a region reset, in
-  // clk cycles. The partners release within 16 cycles of the core, and the
-  // west receiver's first credit lands in the core's first cycle out of reset.
+  // clk cycles. Two offsets are 16 cycles, one beyond the specification's
+  // limit of 15: the simulated reset synchronizer resolves at the nominal edge,
+  // where the west receiver's first credit lands in the core's first cycle out
+  // of reset.
   localparam int    WEST_SOURCE_DELAY = 15;
   localparam int    WEST_SINK_LEAD    = 16;
   localparam int    EAST_SOURCE_LEAD  = 10;

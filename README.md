@@ -220,9 +220,11 @@ Each miss stands in `signoff/pending` with its figure. In short:
 - The Murphi link model is complete only at two stash slots. At four slots,
   the smallest size at which the deadlock case of the design review can arise,
   the search did not finish within five minutes (doc/protocol_model.rst).
-- The credit start has no margin when a link partner leaves reset the full 16
-  cycles before the core (doc/verification.rst); the testbench passes at that
-  edge.
+- The region-reset case of the testbench releases two link partners 16 cycles
+  from the core, one beyond the specification's 15-cycle limit, and passes
+  because the simulated reset synchronizer resolves at the nominal edge; the
+  late resolution, which sets the limit, is not simulated
+  (doc/verification.rst).
 - `upd_out_ready` reaches two clock-gate enables without an input register,
   because a registered ready would break the valid/ready rule with registered
   outputs (doc/links.rst). The layout skews those two gates' clocks to meet it
