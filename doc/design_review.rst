@@ -208,10 +208,10 @@ The findings are listed below with the test or run that covers each.
        clock buffers are 1.41 to 1.47, so the read stage's slack was about
        76 ps too optimistic (622 ps against about 546 ps).
      - medium
-     - The constraints of both levels derate the SRAM cells by 1.45 late and
-       0.72 early, from the kit's DFFHQNx1 clock-to-output ratios. SRAM figures
-       are marked as estimates.
-     - constraints of both levels, the timing runs at SS and FF and the
+     - The top's constraints derate the SRAM cells' delays and their setup
+       and hold times by the kit's SS and FF ratios (Polegate-DFC
+       Specification, section 9.3). SRAM figures are marked as estimates.
+     - the top's constraints, the timing runs at SS and FF and the
        sign-off's timing check
    * - L4
      - ``hold`` and ``op_valid`` enable clock gates at the tile boundary. A

@@ -782,11 +782,16 @@ from its four tiles.
 ---------------
 
 The SRAM Liberty models of the kit are typical-only, so every SRAM figure below
-is an estimate that rests on them. The constraints of both levels apply to the
-SRAM cells (fakeram7_256x256 and fakeram_256x64) a late derate of 1.45 and an
-early derate of 0.72, instead of only the 10% that the sign-off asks for such a
-model. The factors come from the kit's own cells, whose SS and FF views
-differ from TT by similar ratios. The clock-to-output of DFFHQNx1 is listed
+is an estimate that rests on them. The top's constraints, in both modes, derate
+the SRAM cells (fakeram7_256x256 and fakeram_256x64) instead of only the 10%
+that the sign-off asks for such a model: their delays by 1.45 late and 0.72
+early, their setup times by 1.45, and their hold times by the factor of the
+corner being timed (1.45 at SS, 1.00 at TT, 0.72 at FF). The flow's sessions
+load SS and FF together, where one factor serves both, and take 0.72 for the
+hold times, because hold binds at FF; the SS hold times are read at 1.45 in
+sign-off and the flat timing, which time one corner per session. The factors
+come from the kit's own cells, whose SS and FF views differ from TT by similar
+ratios. The clock-to-output of DFFHQNx1 is listed
 below.
 
 =======  ========  ===========
@@ -802,8 +807,10 @@ takes 1.45.
 
 The macro's clock-to-output is 218 ps in its typical model, so the read stage
 (address capture to spine register) keeps about 889 - 218 x 1.45 - 27 = 546 ps
-for the copy select, the wire and setup. At FF the same output is taken as
-218 x 0.72 = 157 ps, and the SRAM inputs need about one hold buffer each.
+for the copy select, the wire and setup. The macro's setup and hold times are
+50 ps in its typical model, so a path into its address, data, enable or mask
+pins ends 72.5 ps before the edge at SS, and at FF its hold time is 36 ps. At FF
+the clock-to-output is taken as 218 x 0.72 = 157 ps.
 
 9.4 Threshold-voltage ECO
 -------------------------
