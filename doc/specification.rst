@@ -785,13 +785,13 @@ The SRAM Liberty models of the kit are typical-only, so every SRAM figure below
 is an estimate that rests on them. The top's constraints, in both modes, derate
 the SRAM cells (fakeram7_256x256 and fakeram_256x64) instead of only the 10%
 that the sign-off asks for such a model: their delays by 1.45 late and 0.72
-early, their setup times by 1.45, and their hold times by the factor of the
-corner being timed (1.45 at SS, 1.00 at TT, 0.72 at FF). The flow's sessions
-load SS and FF together, where one factor serves both, and take 0.72 for the
-hold times, because hold binds at FF; the SS hold times are read at 1.45 in
-sign-off and the flat timing, which time one corner per session. The factors
-come from the kit's own cells, whose SS and FF views differ from TT by similar
-ratios. The clock-to-output of DFFHQNx1 is listed
+early and their setup times by 1.45 at every corner, and their hold times by
+1.45 where a session times SS alone (sign-off, the timing views and the flat
+timing time one corner per session). Elsewhere the hold times keep their
+typical value, also at FF, because the sign-off lets no derate shorten a
+check. The flow's sessions load SS and FF together and so read the typical
+hold times. The factors come from the kit's own cells, whose SS and FF views
+differ from TT by similar ratios. The clock-to-output of DFFHQNx1 is listed
 below.
 
 =======  ========  ===========
@@ -809,8 +809,8 @@ The macro's clock-to-output is 218 ps in its typical model, so the read stage
 (address capture to spine register) keeps about 889 - 218 x 1.45 - 27 = 546 ps
 for the copy select, the wire and setup. The macro's setup and hold times are
 50 ps in its typical model, so a path into its address, data, enable or mask
-pins ends 72.5 ps before the edge at SS, and at FF its hold time is 36 ps. At FF
-the clock-to-output is taken as 218 x 0.72 = 157 ps.
+pins ends 72.5 ps before the edge, and at SS it must hold 72.5 ps after it. At
+FF the clock-to-output is taken as 218 x 0.72 = 157 ps.
 
 9.4 Threshold-voltage ECO
 -------------------------

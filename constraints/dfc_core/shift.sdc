@@ -39,25 +39,26 @@ set_timing_derate -late  -net_delay  1.05
 # The SRAM views are typical-only, so they take the spread of the kit's own
 # cells between SS, TT and FF instead of the plain 10% (Polegate-DFC
 # Specification, section 9.3). At every corner the delays take the slow factor
-# late and the fast factor early, and the setup times the slow factor; the
-# hold times take the factor of the corner being timed.
-# A session that times one corner names it (SIGNOFF_ROLE in sign-off,
-# VIEW_CORNER for a timing view, FLAT_CORNER for the flat timing); the flow's
-# sessions load the slow and the fast corner together, where one derate serves
-# both, and take the fast factor, because hold binds at FF.
+# late and the fast factor early, and the setup times the slow factor. The
+# hold times take the slow factor where a session times the slow corner
+# alone, and keep their typical value elsewhere, since sign-off lets no derate
+# shorten a check. A session that times one corner names it (SIGNOFF_ROLE in
+# sign-off, VIEW_CORNER for a timing view, FLAT_CORNER for the flat timing);
+# the flow's sessions load the slow and the fast corner together.
 set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
-set sram_hold_factor 0.72
+set sram_slow_alone 0
 foreach sram_corner_var {SIGNOFF_ROLE VIEW_CORNER FLAT_CORNER} {
   if {[info exists ::env($sram_corner_var)]} {
-    set sram_hold_factor [dict get {slow 1.45 SS 1.45 typical 1.00 TT 1.00 fast 0.72 FF 0.72} \
-                            $::env($sram_corner_var)]
+    set sram_slow_alone [dict get {slow 1 SS 1 typical 0 TT 0 fast 0 FF 0} $::env($sram_corner_var)]
     break
   }
 }
 set_timing_derate -late  -cell_delay 1.45 $sram_cells
 set_timing_derate -early -cell_delay 0.72 $sram_cells
 set_timing_derate -late  -cell_check 1.45 $sram_cells
-set_timing_derate -early -cell_check $sram_hold_factor $sram_cells
+if {$sram_slow_alone} {
+  set_timing_derate -early -cell_check 1.45 $sram_cells
+}
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
