@@ -134,11 +134,15 @@ Tile GDS                 layout of the tile                ``make tile-final``  
                                                                                    (tile_signoff_11)
 Tile views               LEF, netlist, SDC, SPEF and       ``make tile-views``     built from the routed tile
                          Liberty at SS, TT and FF
-Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``     built from the routed top
-                         netlist, SDC, SPEF and Liberty                            (core_final_11); its sign-off
-                         at SS, TT and FF                                          state is in the README
-Power report             standard-cell power at TT for     ``make power-loads``    run on the routed top
-                         full load, idle and half rate                             (power_loads_5)
+Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``     built from the routed top of
+                         netlist, SDC, SPEF and Liberty                            commit 7b3f10b (core_final_10),
+                         at SS, TT and FF                                          whose constraints read the SRAM
+                                                                                   setup and hold times typical;
+                                                                                   not yet rebuilt from the
+                                                                                   current constraints; sign-off
+                                                                                   state in the README
+Power report             standard-cell power at TT for     ``make power-loads``    run on the routed top of
+                         full load, idle and half rate                             commit 72db027 (power_loads_4)
 =======================  ================================  ======================  ==============================
 
 The tile's views are in ``build/dfc_tile/views`` and the core's in

@@ -124,13 +124,21 @@ $(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_place.odb $(CORE_STAMPS)/cts.sum
 # origin and the rules still on, matched core_grt_3's. The stage's repair
 # is the top's own (post_global_route.tcl): hold, setup, then hold again.
 # Pin access runs on eight threads.
-# Hold read 19 ps worse at sign-off, from extracted parasitics, than at
-# this stage (core_grt_7 -1.7 ps, core_signoff_1 -20.7 ps at FF), so the
-# stage repairs hold to a margin of 20 ps.
-CORE_GRT_HOLD_MARGIN := 20
-# The first hold pass of the stage, with placement parasitics, aims 5 ps
-# above the stage's margin (post_global_route.tcl).
-CORE_GRT_PRE_HOLD_MARGIN := 25
+# Hold is repaired once more after detailed routing, with extracted
+# parasitics, to 3 ps (CORE_ECO_HOLD_MARGIN), so this stage's hold margins
+# only need to keep that repair small. With the first pass's margin at
+# 25 ps (placement parasitics), the pass found 10,084 endpoints under it and
+# put 9,110 hold buffers, and setup fell to -1,229.7 ps (core_grt_19;
+# core_grt_17 alike); in the earlier runs of record it had stopped on one
+# endpoint that it could not mend. The first pass now takes the tree
+# stage's own margin, 10 ps, and the pass with global-route parasitics
+# 5 ps: 75 and 476 hold buffers, and the stage ends at -1.32 ps setup and
+# -1.55 ps hold (core_grt_20; core_grt_14 at 25 and 20 ps: -11.89 ps and
+# +20.03 ps).
+CORE_GRT_HOLD_MARGIN := 5
+# The first hold pass of the stage, with placement parasitics
+# (post_global_route.tcl)
+CORE_GRT_PRE_HOLD_MARGIN := 10
 CORE_GRT_VARS = NUM_CORES=8 \
                 PRE_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/global_route.tcl \
                 POST_GLOBAL_ROUTE_TCL=$(CORE_FLOW)/post_global_route.tcl \

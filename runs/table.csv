@@ -155,3 +155,8 @@ flat_timing_6,2026-12-24,7b3f10b,both,flat timing on core_final_10: -2.9 setup a
 ir_levels_6,2026-12-24,7b3f10b,both,IR drop of both levels added: 2.31% VDD and 2.04% VSS against 3%,,,,,,,
 make_signoff_5,2026-12-24,7b3f10b,both,make signoff from the threshold-voltage ECO on; top sign-off step killed for memory and run again by hand with the last step,,,,,,,
 ci_dbd61a1,2026-12-24,dbd61a1,both,CI from a clean clone of the head with an empty HOME (20 min 38 s),,,,,,,
+ci_6af7ae4,2026-12-24,6af7ae4,both,CI from a clean clone of the head with an empty HOME (32 min 6 s): failed at the top's early sign-off (sdc: the SRAM hold-time derate of 0.72 shortens a check),,,,,,,
+ci_5cc5d88,2026-12-24,5cc5d88,both,CI from a clean clone of the head with an empty HOME (27 min 41 s),,,,,,,
+tile_signoff_11,2026-12-24,5cc5d88,dfc_tile,sign-off in make_signoff_6 from an empty build folder: SIGNOFF PASS (28 passed; tile_signoff_10's figures),18.61,0,5.71,,0,1490.7,
+core_cts_5,2026-12-24,5cc5d88,dfc_core,tree stage in make_signoff_6 with the SRAM checks derated: 11451 hold buffers; hold stuck at -50.33 on a scan input (placement parasitics),0.16,,-50.33,,,,
+core_grt_19,2026-12-24,5cc5d88,dfc_core,global route in make_signoff_6: first hold pass (25 ps margin; placement parasitics) put 9110 hold buffers and setup fell to -1229.68; stopped,-1229.68,-22396.61,-84.53,,,,

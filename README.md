@@ -18,8 +18,18 @@ The routed tile is shown above (tile_signoff_3). The top of this build
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
 tile_signoff_6, rebuilt from an empty build folder at commit fa71d24, with
-the figures of tile_signoff_3, and repeated by tile_signoff_7). The top of
-this build is routed and has its GDS: global routing with repair ends with
+the figures of tile_signoff_3, and repeated by tile_signoff_7 and, from an
+empty build folder at commit 5cc5d88, by tile_signoff_11). The top's
+constraints now derate the SRAM macros' setup and hold times as well as
+their delays (specification, section 9.3; commit 5cc5d88). The top's
+figures below come from the layout built at commit 7b3f10b, whose
+constraints read those setup and hold times at their typical 50 ps at
+every corner, so they do not show the top's setup at SS into the twelve
+macros (22.5 ps more setup time) nor its hold at SS there (22.5 ps more
+hold time). The top has not yet been laid out and signed off with the
+current constraints: that rebuild (make_signoff_6,
+runs/core_sram_checks_1.rst) stopped at global route (under "Open"). The
+top of commit 7b3f10b is routed and has its GDS: global routing with repair ends with
 no overflow (the stage repeated core_grt_13), detailed routing with no
 violation in 2 h 9 min (core_route_3), then a slew repair on the routed
 database that keeps the routes of every untouched net (`make core-eco`,
@@ -57,8 +67,8 @@ run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | +6.2 ps at SS with extracted parasitics, +119.4 ps at TT, +171.7 ps at FF; output setup met (core_signoff_12), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -2.9 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_6) |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_12); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_6) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | **open** with the current constraints (SRAM setup times derated; not yet laid out with them, runs/core_sram_checks_1.rst). With the SRAM setup times at their typical value: +6.2 ps at SS with extracted parasitics, +119.4 ps at TT, +171.7 ps at FF; output setup met (core_signoff_12), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -2.9 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_6) |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | **open** with the current constraints (SRAM hold times derated at SS; not yet laid out with them). With the SRAM hold times at their typical value: met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_12); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_6) |
 | APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_12) |
 | Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_10); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_7, core_reports_4) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
