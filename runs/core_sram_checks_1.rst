@@ -101,3 +101,40 @@ constraints changed).
   -1,195.9 ps). The run was stopped there. In the runs of record this pass
   stuck on one input-port endpoint and put few buffers (runs/core_grt_17.rst),
   so its margin was never tested on the rest.
+
+6 Global route with smaller hold margins (core_grt_20)
+======================================================
+
+``make core-grt CORE_GRT_PRE_HOLD_MARGIN=10 CORE_GRT_HOLD_MARGIN=5`` on the
+tree-stage database above (54 min 43 s; the values were then committed in
+``mk/core.mk``, which leaves the stage's stamp as the run wrote it). Hold
+is repaired once more after detailed routing, with extracted parasitics, to
+3 ps, so the stage's margins need only keep that repair small; the first
+pass takes the tree stage's own margin. Tool lines of ``logs/5_1_grt.log``
+(global-route parasitics unless named, ps)::
+
+    step                                   setup WNS   setup TNS    hold WNS
+    global routing                           -324.99   -13453.41     -108.77
+    electrical repair (230 buffers)          -194.45    -9613.66     -108.77
+    hold, placement parasitics (79 found,    -196.15    -9947.36     -108.77
+      75 buffers)
+    hold (1,386 found, 476 buffers)          -272.12   -17402.40        3.90
+    setup repair (305 found)                  -22.32      -85.56      -37.15
+    second hold repair (37 found)            -183.33    -1399.23        3.90
+    second electrical repair                  -84.00     -391.64      -31.43
+    second setup repair                        -1.32       -1.32      -31.43
+    third hold repair (10 found)               -1.32       -1.32       -1.55
+
+The first route had no overflow on any layer, and no incremental route
+wrote a congestion report. Against core_grt_14 (margins 25 and 20 ps:
+-11.89 ps setup, TNS -41.80 ps, hold +20.03 ps) the stage ends 10.6 ps
+better in setup and leaves hold to the routed repair.
+
+7 Detailed routing (core_route_5)
+=================================
+
+``make core-final`` at commit b9ff6c3 on core_grt_20's database, twelve
+threads: the first iteration ended with 21,705 violations (core_route_4:
+23,053), after about 37 minutes at up to 26.8 GB. The run was stopped in
+its second iteration, so no routed database, ECO stage or sign-off of this
+layout exists yet.

@@ -160,3 +160,6 @@ ci_5cc5d88,2026-12-24,5cc5d88,both,CI from a clean clone of the head with an emp
 tile_signoff_11,2026-12-24,5cc5d88,dfc_tile,sign-off in make_signoff_6 from an empty build folder: SIGNOFF PASS (28 passed; tile_signoff_10's figures),18.61,0,5.71,,0,1490.7,
 core_cts_5,2026-12-24,5cc5d88,dfc_core,tree stage in make_signoff_6 with the SRAM checks derated: 11451 hold buffers; hold stuck at -50.33 on a scan input (placement parasitics),0.16,,-50.33,,,,
 core_grt_19,2026-12-24,5cc5d88,dfc_core,global route in make_signoff_6: first hold pass (25 ps margin; placement parasitics) put 9110 hold buffers and setup fell to -1229.68; stopped,-1229.68,-22396.61,-84.53,,,,
+core_grt_20,2026-12-24,5cc5d88+,dfc_core,global route with hold margins 10 ps (placement parasitics) and 5 ps (given on the command line; committed in b9ff6c3): 75 and 476 hold buffers; no overflow,-1.32,-1.32,-1.55,0,,,
+core_route_5,2026-12-24,b9ff6c3,dfc_core,detailed route of core_grt_20 on twelve threads: 21705 violations after the first iteration; stopped in the second,,,,,,,
+make_signoff_6,2026-12-24,5cc5d88,both,make signoff from an empty build folder with the SRAM checks derated: tile SIGNOFF PASS; top stopped at global route (core_grt_19); carried on by make core-final at b9ff6c3 and stopped in detailed routing,,,,,,,

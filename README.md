@@ -28,7 +28,8 @@ every corner, so they do not show the top's setup at SS into the twelve
 macros (22.5 ps more setup time) nor its hold at SS there (22.5 ps more
 hold time). The top has not yet been laid out and signed off with the
 current constraints: that rebuild (make_signoff_6,
-runs/core_sram_checks_1.rst) stopped at global route (under "Open"). The
+runs/core_sram_checks_1.rst) was stopped in detailed routing (under
+"Open"). The
 top of commit 7b3f10b is routed and has its GDS: global routing with repair ends with
 no overflow (the stage repeated core_grt_13), detailed routing with no
 violation in 2 h 9 min (core_route_3), then a slew repair on the routed
@@ -96,7 +97,10 @@ core_signoff_4 at 4fa3d60; core_signoff_9 and tile_signoff_7
 core_signoff_10, core_reports_4, flat_timing_4, power_loads_4 and
 ir_levels_4 at 72db027; core_eco2_4, core_eco_vt_9, core_final_10,
 core_signoff_12, core_reports_6, flat_timing_6 and ir_levels_6
-(make_signoff_5) at 7b3f10b; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+(make_signoff_5) at 7b3f10b; tile_signoff_11, core_cts_5 and core_grt_19
+(make_signoff_6) and ci_5cc5d88 at 5cc5d88; core_grt_20 at 5cc5d88 with its
+margins given on the command line, as committed in b9ff6c3; core_route_5
+at b9ff6c3; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
 their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -109,6 +113,27 @@ four (specification, section 11, and the design review).
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
+- The top has not been laid out and signed off with the current
+  constraints, which derate the SRAM macros' setup times by 1.45 at every
+  corner and their hold times by 1.45 where SS is timed alone
+  (specification, section 9.3); its row in `signoff/pending` is
+  `sram_checks`. The specification's factor for the FF hold time, 0.72,
+  is not used: the sign-off's `sdc` check rejects a derate that shortens a
+  check (ci_6af7ae4), so the FF hold times stay at their typical 50 ps. On
+  the tree-stage database of the rebuild, with placement parasitics, the
+  worst SRAM input pin at SS goes from +83.67 to +61.17 ps for setup and
+  from -7.70 to -30.20 ps for hold before hold repair
+  (runs/core_sram_checks_1.rst). The flow's own sessions time SS and FF
+  together and read the SS hold times at 50 ps, so the SS hold into the
+  macros is read at 72.5 ps only by sign-off and the flat timing. The
+  rebuild from an empty build folder (make_signoff_6, commit 5cc5d88)
+  signed off the tile again (tile_signoff_11) and stopped at the top's
+  global route, whose first hold pass put 9,110 buffers and lost setup
+  (core_grt_19); with the stage's hold margins at 10 and 5 ps the stage
+  ends at -1.32 ps setup and -1.55 ps hold with no overflow (core_grt_20).
+  Its detailed routing was stopped in its second iteration (21,705
+  violations after the first, against 23,053 in core_route_4; core_route_5),
+  so the ECO stages and sign-off of that layout have not run.
 - The top's misses at sign-off (core_signoff_12) are in the clocks check
   alone. The slew limit is now met: a second round of the slew repair on
   the first round's result (`make core-eco2`, core_eco2_4,
@@ -152,7 +177,8 @@ Each miss stands in `signoff/pending` with its figure. In short:
   stage's hold passes then behaved differently from the committed run's
   (7,319 hold buffers at a 25 ps margin; with that pass off, 7,747
   endpoints under the next pass's 20 ps margin, core_grt_18). Both trials
-  were stopped; the step is not in the flow (its patch is in runs/).
+  were stopped; the step is not in the flow (its patch,
+  runs/core_grt_17_post_cts.patch, applies at commit 09e67c3).
 - The slew repair (`make core-eco`, core_eco_9) keeps the detailed
   router's wires of every net it does not change. An earlier form of the
   stage, with the clock leaves split and the whole top routed again
@@ -281,8 +307,8 @@ global placement; the floorplan and scan check on the placed tile, and once on
 a deliberately broken database that it must fail; the clock-gating and SLVT
 check on the placed tile and on a broken copy; and `signoff run --early` on
 the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
-run from a clean clone of commit fa71d24 with an empty HOME took 31 minutes
-on this machine (ci_fa71d24).
+run from a clean clone of commit 5cc5d88 with an empty HOME took 27 min 41 s
+on this machine (ci_5cc5d88).
 
 ## Other targets
 
