@@ -102,6 +102,14 @@ constraints changed).
   stuck on one input-port endpoint and put few buffers (runs/core_grt_17.rst),
   so its margin was never tested on the rest.
 
+A scratch probe of the tree-stage database (openroad, one corner a
+session, placement parasitics, the flow's constraints with the scan
+controls free) reads the two scan inputs on which the stage's hold passes
+stopped as met: ``u_sequencer.bank[1].entry[2].data[23]$_DFF_P_/SI`` at
++40.96 ps (FF) and +95.42 ps (SS), ``u_update.skid_tag[1]$_DFF_P_/SI`` at
++67.89 ps (FF) and +158.84 ps (SS). The stage's own session, with both
+corners loaded, read -50.3 and -104.2 ps. The difference is not explained.
+
 6 Global route with smaller hold margins (core_grt_20)
 ======================================================
 

@@ -133,7 +133,10 @@ Each miss stands in `signoff/pending` with its figure. In short:
   ends at -1.32 ps setup and -1.55 ps hold with no overflow (core_grt_20).
   Its detailed routing was stopped in its second iteration (21,705
   violations after the first, against 23,053 in core_route_4; core_route_5),
-  so the ECO stages and sign-off of that layout have not run.
+  so the ECO stages and sign-off of that layout have not run. The tree
+  stage's hold passes stopped on two scan inputs at -50.3 and -104.2 ps,
+  which a one-corner scratch probe of the same database reads as met; the
+  difference is not explained (runs/core_sram_checks_1.rst).
 - The top's misses at sign-off (core_signoff_12) are in the clocks check
   alone. The slew limit is now met: a second round of the slew repair on
   the first round's result (`make core-eco2`, core_eco2_4,
