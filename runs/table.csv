@@ -163,3 +163,4 @@ core_grt_19,2026-12-24,5cc5d88,dfc_core,global route in make_signoff_6: first ho
 core_grt_20,2026-12-24,5cc5d88+,dfc_core,global route with hold margins 10 ps (placement parasitics) and 5 ps (given on the command line; committed in b9ff6c3): 75 and 476 hold buffers; no overflow,-1.32,-1.32,-1.55,0,,,
 core_route_5,2026-12-24,b9ff6c3,dfc_core,detailed route of core_grt_20 on twelve threads: 21705 violations after the first iteration; stopped in the second,,,,,,,
 make_signoff_6,2026-12-24,5cc5d88,both,make signoff from an empty build folder with the SRAM checks derated: tile SIGNOFF PASS; top stopped at global route (core_grt_19); carried on by make core-final at b9ff6c3 and stopped in detailed routing,,,,,,,
+ci_18c195a,2026-12-25,18c195a,both,CI from a clean clone of the head with an empty HOME (35 min 25 s, beside the detailed router until its stop),,,,,,,

@@ -29,7 +29,11 @@ macros (22.5 ps more setup time) nor its hold at SS there (22.5 ps more
 hold time). The top has not yet been laid out and signed off with the
 current constraints: that rebuild (make_signoff_6,
 runs/core_sram_checks_1.rst) was stopped in detailed routing (under
-"Open"). The
+"Open"). So `make signoff` at the current commit does not rebuild the top's
+GDS, views and sign-off figures given below: it builds the top from the
+current constraints and global-route margins, and that build has not yet
+been carried past detailed routing. The tile's results are rebuilt as
+given (tile_signoff_11). The
 top of commit 7b3f10b is routed and has its GDS: global routing with repair ends with
 no overflow (the stage repeated core_grt_13), detailed routing with no
 violation in 2 h 9 min (core_route_3), then a slew repair on the routed
