@@ -146,3 +146,51 @@ threads: the first iteration ended with 21,705 violations (core_route_4:
 23,053), after about 37 minutes at up to 26.8 GB. The run was stopped in
 its second iteration, so no routed database, ECO stage or sign-off of this
 layout exists yet.
+
+8 The layout carried on (make_signoff_7)
+========================================
+
+``make signoff`` at commit cc4403b on make_signoff_6's build folder, whose
+stages up to global route (core_grt_20) kept their stamps, so the target
+began at the detailed router. The commits after b9ff6c3 change only the
+README and ``runs/``.
+
+- Tile: SIGNOFF PASS, 28 passed (tile_signoff_12: tile_signoff_11's
+  figures to the last digit, +18.61 ps setup at SS, +5.71 ps hold at FF).
+- Top, detailed routing (core_route_6, twelve threads): 21,705 violations
+  after the first iteration, 2,498 after the second, 1,383, 59, 6, 6 and
+  then 1 for four iterations, and 0 after the eleventh; 1 h 39 min 48 s,
+  peak 30.7 GB (``logs/5_2_route.log``).
+
+9 Before and after, on the routed database
+==========================================
+
+The detailed router's database (``5_2_route_drt.odb``) with the stage's
+extracted parasitics (``5_2_route_drt.spef``), timed as in section 4: one
+corner a session, the corner named as sign-off names it, the scan controls
+held as in func mode, once with the constraints of commit d09c163 (before)
+and once with those of the head (after). These are figures before the ECO
+stages, which repair hold and setup next.
+
+======  ======  ===========  ===========  ==============  ==============
+Corner  SDC     setup time   hold time    worst setup     worst hold
+======  ======  ===========  ===========  ==============  ==============
+SS      before  50.00 ps     50.00 ps     -8.13 ps        +65.80 ps
+SS      after   72.50 ps     72.50 ps     -30.63 ps       +43.30 ps
+FF      before  50.00 ps     50.00 ps     +294.30 ps      -15.79 ps
+FF      after   72.50 ps     50.00 ps     +271.80 ps      -15.79 ps
+======  ======  ===========  ===========  ==============  ==============
+
+The setup and hold times are those at
+``u_weight_path.u_forward[0].u_macro/we_in``; "worst" is the worst of the
+2,424 SRAM input pins other than the clocks. The worst setup pin at SS is
+``u_weight_path.u_forward[2].u_macro/wd_in[242]`` both times, and it is
+the worst setup endpoint of the whole top at SS (-30.63 ps, the same as
+the first ECO round's own reading before repair). The worst hold pin at SS
+is ``u_weight_path.u_transposed[3].u_macro/wd_in[202]``, at FF
+``u_stash.u_slot_macro[2].u_macro/addr_in[7]``. So the derated setup
+times make the macros' write-data pins the top's critical setup endpoints
+before the threshold-voltage ECO, while the SS hold into the macros keeps
+more than 43 ps with the derated hold times: the flow's sessions, which
+read the SS hold times at 50 ps, leave no SS hold miss at the macros to
+sign-off here.

@@ -164,3 +164,6 @@ core_grt_20,2026-12-24,5cc5d88+,dfc_core,global route with hold margins 10 ps (p
 core_route_5,2026-12-24,b9ff6c3,dfc_core,detailed route of core_grt_20 on twelve threads: 21705 violations after the first iteration; stopped in the second,,,,,,,
 make_signoff_6,2026-12-24,5cc5d88,both,make signoff from an empty build folder with the SRAM checks derated: tile SIGNOFF PASS; top stopped at global route (core_grt_19); carried on by make core-final at b9ff6c3 and stopped in detailed routing,,,,,,,
 ci_18c195a,2026-12-25,18c195a,both,CI from a clean clone of the head with an empty HOME (35 min 25 s, beside the detailed router until its stop),,,,,,,
+tile_signoff_12,2026-12-25,cc4403b,dfc_tile,sign-off in make_signoff_7: SIGNOFF PASS (28 passed; tile_signoff_11's figures),18.61,0,5.71,,0,1490.7,
+core_route_6,2026-12-25,cc4403b,dfc_core,detailed route of core_grt_20 in make_signoff_7 on twelve threads: 0 violations after 11 iterations (1 h 39 min 48 s),,,,,0,,
+core_sram_checks_2,2026-12-25,cc4403b,dfc_core,SRAM checks before and after on core_route_6 with its extracted parasitics: worst SRAM pin at SS setup -8.13 -> -30.63 and hold +65.80 -> +43.30 (scratch probe),-30.63,,,,,,
