@@ -131,7 +131,7 @@ the way to the sign-off of both levels.
 View                     Contents                          Target                  Status
 =======================  ================================  ======================  ==============================
 Tile GDS                 layout of the tile                ``make tile-final``     built and signed off
-                                                                                   (tile_signoff_11)
+                                                                                   (tile_signoff_12)
 Tile views               LEF, netlist, SDC, SPEF and       ``make tile-views``     built from the routed tile
                          Liberty at SS, TT and FF
 Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``     built from the routed top of
@@ -139,7 +139,9 @@ Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``  
                          at SS, TT and FF                                          whose constraints read the SRAM
                                                                                    setup and hold times typical;
                                                                                    not yet rebuilt from the
-                                                                                   current constraints; sign-off
+                                                                                   current constraints (that
+                                                                                   layout stopped in its second
+                                                                                   slew-repair round); sign-off
                                                                                    state in the README
 Power report             standard-cell power at TT for     ``make power-loads``    run on the routed top of
                          full load, idle and half rate                             commit 72db027 (power_loads_4)

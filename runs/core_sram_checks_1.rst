@@ -194,3 +194,65 @@ before the threshold-voltage ECO, while the SS hold into the macros keeps
 more than 43 ps with the derated hold times: the flow's sessions, which
 read the SS hold times at 50 ps, leave no SS hold miss at the macros to
 sign-off here.
+
+10 The ECO rounds of make_signoff_7
+===================================
+
+Tool lines of ``logs/5_2_eco.log`` and of the target's log for the second
+round (extracted parasitics, both corners in one session, the SRAM hold
+times at 50 ps as in every flow session; ps).
+
+First round (core_eco_11, ``make core-eco``, about 1 h 24 min from the
+database's write to the stage's end)::
+
+    before repair                       setup -30.63   hold -35.66
+    repair_design (57 buffers, 10 resized)    -30.13        -39.34
+    23 buffers at drivers over 300 ps         -30.13        -39.34
+    hold (903 endpoints found, 7 buffers)     -30.13         -5.69  (RSZ-0064)
+    ECO: 7873 nets of cells beside changed cells lose their wires
+    router: 14,880 violations after the first iteration, 0 after the seventh
+    after routing, extracted                 -197.59         -5.26
+
+The first round touched four times as many neighbour nets as core_eco_9
+(1,975). After its routing the nets of a few hold buffers reached 572 ps
+of slew (``_43808_/B1`` behind ``hold38756``), which took setup to
+-197.59 ps; the clock pins of the update engine's skid registers read up
+to 330.3 ps (``u_update.skid_data[8]$_DFF_P_/CLK``), over the
+320 ps limit.
+
+Second round (core_eco2_5, ``make core-eco2``, about 1 h 52 min)::
+
+    before repair                       setup -197.59  hold -5.26
+    6 buffers at drivers over 320 ps           -41.43         -5.26
+    hold (35 endpoints found, 4 buffers)       -41.43         -3.74  (RSZ-0064)
+    ECO: 601 nets of cells beside changed cells lose their wires
+
+The hold left is on ``u_stash.u_slot_macro[2].u_macro/ce_in`` (-3.74 ps).
+The router stopped twice with DRT-1231 on a scan-enable pin of the
+forward transmitter's queue (``u_fwd_tx.g_entry[35].entry_data[3]`` after
+about 20% of the first iteration, ``g_entry[43].entry_data[7]`` at about
+40% of the second attempt's), and the stage's retry took the wire off
+that pin's net and started again. The third attempt began with the 760
+violations that the stopped attempts had left, and ended its 64
+iterations with 760 (403 shorts, 256 end-of-line keep-outs, 53 metal
+spacings, 28 end-of-line spacings, 14 cut spacings, 6 cut shorts, most on
+M2 to M4, in groups near the south edge between x = 180 and 300 um and
+near (280, 300) um); setup read -55.78 ps after it. The stage's router
+check failed, so no database of the round was taken (the result is kept
+as ``5_2_route_eco2.odb.drc_failed``), and the chain's later stages did
+not run: no threshold-voltage ECO, final stage, GDS, views or sign-off of
+the new layout exist. The target's next step would have built the round
+again, and was stopped.
+
+11 Mend of the router retry (core_eco2_6)
+=========================================
+
+A stopped ``detailed_route`` leaves the wires that it had made, with their
+violations, and the retry kept them: its third attempt began where the
+stopped ones had ended, and never cleared them. The stage now lists the
+nets that have no wire before its first attempt and, on each retry, takes
+the wires off all of them (and off the net named by DRT-1231), so that
+every attempt starts from the same state as the first. The second round
+was started again on the first round's result with the mended script (commit 5737641), by
+the stage's own command line with the stage's settings (core_eco2_6); it
+was still running when this record was written.

@@ -26,14 +26,16 @@ figures below come from the layout built at commit 7b3f10b, whose
 constraints read those setup and hold times at their typical 50 ps at
 every corner, so they do not show the top's setup at SS into the twelve
 macros (22.5 ps more setup time) nor its hold at SS there (22.5 ps more
-hold time). The top has not yet been laid out and signed off with the
-current constraints: that rebuild (make_signoff_6,
-runs/core_sram_checks_1.rst) was stopped in detailed routing (under
-"Open"). So `make signoff` at the current commit does not rebuild the top's
-GDS, views and sign-off figures given below: it builds the top from the
-current constraints and global-route margins, and that build has not yet
-been carried past detailed routing. The tile's results are rebuilt as
-given (tile_signoff_11). The
+hold time). The top has not yet been laid out to GDS and signed off with the
+current constraints: that rebuild (make_signoff_6 and make_signoff_7,
+runs/core_sram_checks_1.rst) routed the top with no violation
+(core_route_6) and passed the first slew-repair round (core_eco_11), and
+stopped when the second round's router was left with 760 violations
+(core_eco2_5; under "Open"). So `make signoff` at the current commit does
+not rebuild the top's GDS, views and sign-off figures given below: it
+builds the top from the current constraints and global-route margins, and
+that build has not yet been carried past the second slew-repair round. The
+tile's results are rebuilt as given (tile_signoff_11, tile_signoff_12). The
 top of commit 7b3f10b is routed and has its GDS: global routing with repair ends with
 no overflow (the stage repeated core_grt_13), detailed routing with no
 violation in 2 h 9 min (core_route_3), then a slew repair on the routed
@@ -72,8 +74,8 @@ run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | **open** with the current constraints (SRAM setup times derated; not yet laid out with them, runs/core_sram_checks_1.rst). With the SRAM setup times at their typical value: +6.2 ps at SS with extracted parasitics, +119.4 ps at TT, +171.7 ps at FF; output setup met (core_signoff_12), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -2.9 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_6) |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | **open** with the current constraints (SRAM hold times derated at SS; not yet laid out with them). With the SRAM hold times at their typical value: met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_12); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_6) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | **open** with the current constraints (SRAM setup times derated; not yet laid out to GDS with them: the routed database before the ECO stages reads -30.63 ps at SS, on an SRAM write-data pin, core_sram_checks_2; runs/core_sram_checks_1.rst). With the SRAM setup times at their typical value: +6.2 ps at SS with extracted parasitics, +119.4 ps at TT, +171.7 ps at FF; output setup met (core_signoff_12), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -2.9 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_6) |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | **open** with the current constraints (SRAM hold times derated at SS; not yet laid out to GDS with them: the second slew-repair round left -3.74 ps on an SRAM chip-enable pin in its two-corner session and did not route clean, core_eco2_5; SS hold into the SRAMs +43.30 ps before the ECO stages, core_sram_checks_2). With the SRAM hold times at their typical value: met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_12); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_6) |
 | APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_12) |
 | Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_10); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_7, core_reports_4) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
@@ -104,7 +106,8 @@ core_signoff_12, core_reports_6, flat_timing_6 and ir_levels_6
 (make_signoff_5) at 7b3f10b; tile_signoff_11, core_cts_5 and core_grt_19
 (make_signoff_6) and ci_5cc5d88 at 5cc5d88; core_grt_20 at 5cc5d88 with its
 margins given on the command line, as committed in b9ff6c3; core_route_5
-at b9ff6c3; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+at b9ff6c3; tile_signoff_12, core_route_6, core_sram_checks_2, core_eco_11
+and core_eco2_5 (make_signoff_7) at cc4403b; core_eco2_6 at 5737641; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
 their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -135,9 +138,30 @@ Each miss stands in `signoff/pending` with its figure. In short:
   global route, whose first hold pass put 9,110 buffers and lost setup
   (core_grt_19); with the stage's hold margins at 10 and 5 ps the stage
   ends at -1.32 ps setup and -1.55 ps hold with no overflow (core_grt_20).
-  Its detailed routing was stopped in its second iteration (21,705
-  violations after the first, against 23,053 in core_route_4; core_route_5),
-  so the ECO stages and sign-off of that layout have not run. The tree
+  Its detailed routing, stopped in its second iteration at the end of a
+  session (core_route_5), ran again in make_signoff_7 at commit cc4403b on
+  the same build folder and ended with no violation after 11 iterations in
+  1 h 39 min 48 s (core_route_6). On that routed database with its
+  extracted parasitics, one corner a session, the worst SRAM input pin at
+  SS goes from -8.13 to -30.63 ps for setup and from +65.80 to +43.30 ps
+  for hold with the derated checks (before the ECO stages; at FF hold
+  stays -15.79 ps, since the FF hold times are typical), so the macros'
+  write-data pins are the top's worst setup endpoints before the
+  threshold-voltage ECO, and the SS hold into the macros keeps 43 ps. The
+  first slew-repair round routed clean (core_eco_11) but its rerouted
+  nets left setup at -197.59 ps and the clock pins of the update engine's
+  skid registers at 330.3 ps of slew (limit 320 ps). The second
+  round put 6 driver buffers (setup -41.43 ps) and 4 hold buffers (hold
+  -3.74 ps on `u_stash.u_slot_macro[2].u_macro/ce_in`), and its router
+  stopped twice on a pin without access point (DRT-1231); the stage's
+  retry kept the stopped attempts' wires, and the third attempt ended its
+  64 iterations at the 760 violations they had left (core_eco2_5). The
+  retry now takes those wires off before it starts again (commit 5737641,
+  `flow/core/eco.tcl`); the round was started again with it
+  (core_eco2_6) and had not ended at this commit. So the
+  threshold-voltage ECO, the final stage, the views and the sign-off of
+  the new layout have not run. Since the ECO script changed, the next
+  `make signoff` runs both slew-repair rounds again. The tree
   stage's hold passes stopped on two scan inputs at -50.3 and -104.2 ps,
   which a one-corner scratch probe of the same database reads as met; the
   difference is not explained (runs/core_sram_checks_1.rst).
