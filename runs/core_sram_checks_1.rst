@@ -214,9 +214,9 @@ database's write to the stage's end)::
     after routing, extracted                 -197.59         -5.26
 
 The first round touched four times as many neighbour nets as core_eco_9
-(1,975). After its routing the nets of a few hold buffers reached 572 ps
-of slew (``_43808_/B1`` behind ``hold38756``), which took setup to
--197.59 ps; the clock pins of the update engine's skid registers read up
+(1,975). After its routing setup read -197.59 ps, and the nets of a few hold
+buffers reached 572 ps of slew (``_43808_/B1`` behind ``hold38756``); the
+worst setup paths were not read; the clock pins of the update engine's skid registers read up
 to 330.3 ps (``u_update.skid_data[8]$_DFF_P_/CLK``), over the
 320 ps limit.
 

@@ -148,8 +148,9 @@ Each miss stands in `signoff/pending` with its figure. In short:
   stays -15.79 ps, since the FF hold times are typical), so the macros'
   write-data pins are the top's worst setup endpoints before the
   threshold-voltage ECO, and the SS hold into the macros keeps 43 ps. The
-  first slew-repair round routed clean (core_eco_11) but its rerouted
-  nets left setup at -197.59 ps and the clock pins of the update engine's
+  first slew-repair round routed clean (core_eco_11), but after its
+  routing setup read -197.59 ps, a few hold buffers' nets up to 572 ps of
+  slew, and the clock pins of the update engine's
   skid registers at 330.3 ps of slew (limit 320 ps). The second
   round put 6 driver buffers (setup -41.43 ps) and 4 hold buffers (hold
   -3.74 ps on `u_stash.u_slot_macro[2].u_macro/ce_in`), and its router
