@@ -218,7 +218,12 @@ The first round touched four times as many neighbour nets as core_eco_9
 buffers reached 572 ps of slew (``_43808_/B1`` behind ``hold38756``); the
 worst setup paths were not read; the clock pins of the update engine's skid registers read up
 to 330.3 ps (``u_update.skid_data[8]$_DFF_P_/CLK``), over the
-320 ps limit.
+320 ps limit. A scratch probe of the round's database with its extracted
+parasitics at SS alone reads the same pins at up to 329.85 ps: they are 9
+of the loads of one leaf, ``clknet_4_5__leaf_u_update.skid_clk``, driven by
+a BUFx24 and spread over 51 by 42 um (x 206.8 to 257.9 um, y 21.7 to
+64.1 um). Neither round changes clock nets, so these pins stay over the
+limit in every later stage of this layout.
 
 Second round (core_eco2_5, ``make core-eco2``, about 1 h 52 min)::
 
