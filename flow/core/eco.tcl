@@ -453,17 +453,6 @@ puts "ECO: $local_nets nets without guides given guides over their pins"
 
 # A pin left without an access point stops the router (DRT-1231). Its net
 # then loses its wire too and the router starts again, at most three times.
-# A stopped attempt leaves the wires it had made so far, with their
-# violations: in core_eco2_5 two stopped attempts left 760 violations that
-# the third attempt kept for all its 64 iterations. So each retry first
-# takes the wires off every net that had none before the first attempt,
-# and starts from the same state as the first.
-set unrouted_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-    lappend unrouted_before $net
-  }
-}
 set attempt 0
 while 1 {
   utl::teeStringBegin
@@ -486,25 +475,12 @@ while 1 {
     }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "ECO: the pin $pin named by DRT-1231 has no net"
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "ECO: the pin $pin named by DRT-1231 has no routed net"
     }
     puts "ECO: $pin has no access point; [$net getName] loses its wire and routing starts again"
-    if {[lsearch -exact $unrouted_before $net] < 0} {
-      if {[$net getWire] eq "NULL"} {
-        error "ECO: the pin $pin named by DRT-1231 has no routed net"
-      }
-      lappend unrouted_before $net
-    }
+    odb::dbWire_destroy [$net getWire]
   }
-  set undone 0
-  foreach net $unrouted_before {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr undone
-    }
-  }
-  puts "ECO: the stopped attempt's wires taken off $undone nets"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
