@@ -237,9 +237,9 @@ The router stopped twice with DRT-1231 on a scan-enable pin of the
 forward transmitter's queue (``u_fwd_tx.g_entry[35].entry_data[3]`` after
 about 20% of the first iteration, ``g_entry[43].entry_data[7]`` at about
 40% of the second attempt's), and the stage's retry took the wire off
-that pin's net and started again. The third attempt began with the 760
-violations that the stopped attempts had left, and ended its 64
-iterations with 760 (403 shorts, 256 end-of-line keep-outs, 53 metal
+that pin's net and started again. The third attempt's first progress line
+read 760 violations, the count at which the second attempt had stopped,
+and it ended its 64 iterations with 760 (403 shorts, 256 end-of-line keep-outs, 53 metal
 spacings, 28 end-of-line spacings, 14 cut spacings, 6 cut shorts, most on
 M2 to M4, in groups near the south edge between x = 180 and 300 um and
 near (280, 300) um); setup read -55.78 ps after it. The stage's router
@@ -249,15 +249,29 @@ not run: no threshold-voltage ECO, final stage, GDS, views or sign-off of
 the new layout exist. The target's next step would have built the round
 again, and was stopped.
 
-11 Mend of the router retry (core_eco2_6)
-=========================================
+11 A trial of the router retry (core_eco2_6)
+============================================
 
-A stopped ``detailed_route`` leaves the wires that it had made, with their
-violations, and the retry kept them: its third attempt began where the
-stopped ones had ended, and never cleared them. The stage now lists the
-nets that have no wire before its first attempt and, on each retry, takes
-the wires off all of them (and off the net named by DRT-1231), so that
-every attempt starts from the same state as the first. The second round
-was started again on the first round's result with the mended script (commit 5737641), by
-the stage's own command line with the stage's settings (core_eco2_6); it
-was still running when this record was written.
+The count of the third attempt's first progress line (760 at 10%) was the
+count at which the second attempt had stopped, and the second attempt's
+first line (10 at 10%) the count at which the first had stopped. Taking
+that for wires left in the database, commit 5737641 made each retry take
+the wires off every net that had none before the first attempt. The
+second round was started again on the first round's result with that
+script, by the stage's own command line with the stage's settings
+(core_eco2_6). Its first attempt stopped as before, at about 20% of the
+first iteration on ``u_fwd_tx.g_entry[35].entry_data[3]$_DFF_P_/SE``, and
+the retry found a wire on only one of those nets, the one that DRT-1231
+had named::
+
+    ECO: u_fwd_tx.g_entry\[35\].entry_data\[3\]$_DFF_P_/SE has no access point; net16545 loses its wire and routing starts again
+    ECO: the stopped attempt's wires taken off 1 nets
+
+So a stopped attempt leaves no wires in the database, and the change
+mended nothing; it was reverted (commit ea550a3), and the stage's script
+is again as at commit cc4403b. The violations that a stopped attempt had
+found are carried into the next attempt in the same session by some other
+means, which was not found. Running each attempt in a session of its own,
+from the database as it was before routing, would not carry them; that
+has not been tried. core_eco2_6 was still running when this record was
+written, and its result is not part of it.

@@ -155,14 +155,16 @@ Each miss stands in `signoff/pending` with its figure. In short:
   round put 6 driver buffers (setup -41.43 ps) and 4 hold buffers (hold
   -3.74 ps on `u_stash.u_slot_macro[2].u_macro/ce_in`), and its router
   stopped twice on a pin without access point (DRT-1231); the stage's
-  retry kept the stopped attempts' wires, and the third attempt ended its
-  64 iterations at the 760 violations they had left (core_eco2_5). The
-  retry now takes those wires off before it starts again (commit 5737641,
-  `flow/core/eco.tcl`); the round was started again with it
-  (core_eco2_6) and had not ended at this commit. So the
+  retry started the router again, and its third attempt began at the
+  count at which the second had stopped and ended its 64 iterations at
+  760 violations (core_eco2_5). A
+  change that took the stopped attempts' wires off before each retry
+  found a wire on only the one net that DRT-1231 named (core_eco2_6,
+  commit 5737641), so a stopped attempt leaves no wires in the database;
+  the change was reverted (commit ea550a3), and how the violations carry
+  into the next attempt in the same session was not found. So the
   threshold-voltage ECO, the final stage, the views and the sign-off of
-  the new layout have not run. Since the ECO script changed, the next
-  `make signoff` runs both slew-repair rounds again. The tree
+  the new layout have not run. The tree
   stage's hold passes stopped on two scan inputs at -50.3 and -104.2 ps,
   which a one-corner scratch probe of the same database reads as met; the
   difference is not explained (runs/core_sram_checks_1.rst).
