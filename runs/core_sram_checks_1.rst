@@ -273,5 +273,5 @@ is again as at commit cc4403b. The violations that a stopped attempt had
 found are carried into the next attempt in the same session by some other
 means, which was not found. Running each attempt in a session of its own,
 from the database as it was before routing, would not carry them; that
-has not been tried. core_eco2_6 was still running when this record was
-written, and its result is not part of it.
+has not been tried. core_eco2_6 was stopped in its second attempt, since with the
+change a no-op it would repeat core_eco2_5.

@@ -170,4 +170,4 @@ core_sram_checks_2,2026-12-25,cc4403b,dfc_core,SRAM checks before and after on c
 core_eco_11,2026-12-25,cc4403b,dfc_core,first slew-repair round in make_signoff_7: router clean after 7 iterations; after routing setup -197.59 and hold -5.26 (extracted),-197.59,-3286.81,-5.26,,0,,
 core_eco2_5,2026-12-25,cc4403b,dfc_core,second slew-repair round in make_signoff_7: two router stops (DRT-1231) and the third attempt stalled at 760 violations for 64 iterations; stage failed its router check,-55.78,-868.55,-5.26,,760,,
 make_signoff_7,2026-12-25,cc4403b,both,make signoff on make_signoff_6's build folder: tile SIGNOFF PASS (tile_signoff_12); top routed clean (core_route_6) and through the first ECO round; stopped after the second round failed (core_eco2_5),,,,,,,
-core_eco2_6,2026-12-25,5737641,dfc_core,second slew-repair round again on core_eco_11 with a retry that takes the stopped attempt's wires off (its own command line with the stage settings): the retry found wires on 1 net only; change reverted in ea550a3; still running at this record,,,,,,,
+core_eco2_6,2026-12-25,5737641,dfc_core,second slew-repair round again on core_eco_11 with a retry that takes the stopped attempt's wires off (its own command line with the stage settings): the retry found wires on 1 net only; change reverted in ea550a3; stopped in its second attempt,,,,,,,
