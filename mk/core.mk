@@ -231,12 +231,26 @@ $(CORE_RESULTS)/5_2_route_drt.spef: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STA
 	test -f $@
 
 # The flow's run target pipes the tool through tee, which hides its exit
-# status, so the result is removed first and must exist afterwards.
+# status, so the result is removed first and must exist afterwards. An ECO
+# round whose router stops on a pin without access point (DRT-1231) lists
+# that pin's net and ends; the round then runs again in a new session, which
+# takes the listed nets' wires off before routing (eco.tcl gives the
+# reason), at most four sessions in all.
+define core_eco_sessions
+	for session in 1 2 3 4; do \
+	  lines=$$(cat $(CORE_RESULTS)/$(3)_retry_nets.txt 2>/dev/null | wc -l); \
+	  $(CORE_ORFS) $(1) run; \
+	  test -f $(2) && break; \
+	  test $$(cat $(CORE_RESULTS)/$(3)_retry_nets.txt 2>/dev/null | wc -l) -gt $$lines || break; \
+	  echo "ECO session $$session stopped on DRT-1231; running again"; \
+	done
+	test -f $(2)
+endef
+
 $(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_RESULTS)/5_2_route_drt.spef \
                                    $(CORE_STAMPS)/eco.sum
-	rm -f $@
-	$(CORE_ORFS) $(CORE_ECO_VARS) run
-	test -f $@
+	rm -f $@ $(CORE_RESULTS)/5_2_route_eco_retry_nets.txt
+	$(call core_eco_sessions,$(CORE_ECO_VARS),$@,5_2_route_eco)
 	$(call core_drc_clean,$(CORE_BUILD)/reports/5_2_route_eco_drc.rpt,$@)
 
 # A second round of the same repair on the first round's result, with the
@@ -274,10 +288,9 @@ CORE_ECO2_KEY = $(CORE_ECO2_VARS)
 core-eco2: $(CORE_RESULTS)/5_2_route_eco2.odb
 
 $(CORE_RESULTS)/5_2_route_eco2.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STAMPS)/eco2.sum
-	rm -f $@
+	rm -f $@ $(CORE_RESULTS)/5_2_route_eco2_retry_nets.txt
 	test -f $(CORE_RESULTS)/5_2_route_eco.spef
-	$(CORE_ORFS) $(CORE_ECO2_VARS) run
-	test -f $@
+	$(call core_eco_sessions,$(CORE_ECO2_VARS),$@,5_2_route_eco2)
 	$(call core_drc_clean,$(CORE_BUILD)/reports/5_2_route_eco2_drc.rpt,$@)
 
 # ----------------------------------------------------------------------------

@@ -452,19 +452,40 @@ puts "ECO: $local_nets nets without guides given guides over their pins"
 # ----------------------------------------------------------------------------
 
 # A pin left without an access point stops the router (DRT-1231). Its net
-# then loses its wire too and the router starts again, at most three times.
-set attempt 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1 {*}$::env(ECO_DRT_ARGS)
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# then loses its wire too and the router starts again, in a session of its
+# own: a later attempt in the same session began at the count of
+# violations at which the stopped one had ended, and in core_eco2_5 the
+# third such attempt stayed at 760 violations for its 64 iterations, while
+# the stopped attempt had left no wires in the database (core_eco2_6). The
+# stage's nets named by DRT-1231 so far are listed in a file beside its
+# result; each session takes their wires off before it routes, and a stop
+# adds the new names and ends the session with an error, so that the make
+# rule runs the stage again (at most four sessions).
+set retry_file $::env(RESULTS_DIR)/${stage}_retry_nets.txt
+set retry_nets {}
+if {[file exists $retry_file]} {
+  set handle [open $retry_file]
+  set retry_nets [split [string trim [read $handle]] \n]
+  close $handle
+}
+foreach name $retry_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: the net $name of $retry_file is not in the design"
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: $name loses its wire (named by DRT-1231 in an earlier session)"
+}
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1 {*}$::env(ECO_DRT_ARGS)
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {[llength $pins] == 0 || [incr attempt] > 3} {
+  if {[llength $pins] == 0} {
     error "ECO: detailed routing failed: $message"
   }
   foreach {line pin} $pins {
@@ -475,12 +496,19 @@ while 1 {
     }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "ECO: the pin $pin named by DRT-1231 has no routed net"
+    if {$net eq "NULL"} {
+      error "ECO: the pin $pin named by DRT-1231 has no net"
     }
-    puts "ECO: $pin has no access point; [$net getName] loses its wire and routing starts again"
-    odb::dbWire_destroy [$net getWire]
+    if {[lsearch -exact $retry_nets [$net getName]] >= 0} {
+      error "ECO: DRT-1231 again on $pin, whose net [$net getName] had lost its wire"
+    }
+    lappend retry_nets [$net getName]
+    puts "ECO: $pin has no access point; [$net getName] will lose its wire in the next session"
   }
+  set handle [open $retry_file w]
+  puts $handle [join $retry_nets \n]
+  close $handle
+  error "ECO: DRT-1231; the stage runs again with the nets in $retry_file"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
