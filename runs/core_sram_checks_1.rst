@@ -275,3 +275,22 @@ means, which was not found. Running each attempt in a session of its own,
 from the database as it was before routing, would not carry them; that
 has not been tried. core_eco2_6 was stopped in its second attempt, since with the
 change a no-op it would repeat core_eco2_5.
+
+12 The retry in a session of its own (core_eco2_7)
+==================================================
+
+Commit a4e7b51 ends an ECO round's session when its router stops with
+DRT-1231, after listing the named pin's net in
+``results/5_2_route_eco2_retry_nets.txt`` (``5_2_route_eco_retry_nets.txt``
+for the first round). The make rule then runs the round again in a new
+session, at most four in all. Each session takes the listed nets' wires
+off before it routes, so each attempt starts from the database as the
+first did, and no router state is carried from a stopped attempt. A
+second stop on a net that is already listed ends the stage with an error.
+The repair before routing is the same in every session, since the
+sessions run the same script on the same input with the same thread
+count. The second round was started with it on core_eco_11's result, by
+the rule's recipe run outside make (so that the first round is not built
+again for the changed script; its log has no DRT-1231, so the change does
+not touch its path), as core_eco2_7. It was running when this record was
+written.

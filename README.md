@@ -107,7 +107,7 @@ core_signoff_12, core_reports_6, flat_timing_6 and ir_levels_6
 (make_signoff_6) and ci_5cc5d88 at 5cc5d88; core_grt_20 at 5cc5d88 with its
 margins given on the command line, as committed in b9ff6c3; core_route_5
 at b9ff6c3; tile_signoff_12, core_route_6, core_sram_checks_2, core_eco_11
-and core_eco2_5 (make_signoff_7) at cc4403b; core_eco2_6 at 5737641; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+and core_eco2_5 (make_signoff_7) at cc4403b; core_eco2_6 at 5737641; core_eco2_7 at a4e7b51; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
 their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -162,7 +162,12 @@ Each miss stands in `signoff/pending` with its figure. In short:
   found a wire on only the one net that DRT-1231 named (core_eco2_6,
   commit 5737641), so a stopped attempt leaves no wires in the database;
   the change was reverted (commit ea550a3), and how the violations carry
-  into the next attempt in the same session was not found. So the
+  into the next attempt in the same session was not found. Since commit
+  a4e7b51 a round that stops on DRT-1231 runs again in a new session
+  (at most four), which takes the named nets' wires off before routing;
+  the second round was started so (core_eco2_7) and had not ended at
+  this commit. Because `flow/core/eco.tcl` changed, the next `make
+  signoff` also runs the first round again. So the
   threshold-voltage ECO, the final stage, the views and the sign-off of
   the new layout have not run. The tree
   stage's hold passes stopped on two scan inputs at -50.3 and -104.2 ps,
