@@ -292,5 +292,11 @@ sessions run the same script on the same input with the same thread
 count. The second round was started with it on core_eco_11's result, by
 the rule's recipe run outside make (so that the first round is not built
 again for the changed script; its log has no DRT-1231, so the change does
-not touch its path), as core_eco2_7. It was running when this record was
-written.
+not touch its path), as core_eco2_7. Its first session stopped as before, at about 20% of
+the first iteration, and listed the net::
+
+    ECO: u_fwd_tx.g_entry\[35\].entry_data\[3\]$_DFF_P_/SE has no access point; net16545 will lose its wire in the next session
+    ECO session 1 stopped on DRT-1231; running again
+    ECO: net16545 loses its wire (named by DRT-1231 in an earlier session)
+
+The second session was routing when this record was written.
