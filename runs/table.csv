@@ -173,3 +173,4 @@ make_signoff_7,2026-12-25,cc4403b,both,make signoff on make_signoff_6's build fo
 core_eco2_6,2026-12-25,5737641,dfc_core,second slew-repair round again on core_eco_11 with a retry that takes the stopped attempt's wires off (its own command line with the stage settings): the retry found wires on 1 net only; change reverted in ea550a3; stopped in its second attempt,,,,,,,
 core_eco2_7,2026-12-25,a4e7b51,dfc_core,second slew-repair round on core_eco_11 with the DRT-1231 retry in a new session (the rule's recipe run outside make); running at this record,,,,,,,
 ci_ac71cba,2026-12-25,ac71cba,both,CI from a clean clone with an empty HOME: passed (29 min 0 s; beside the second ECO round's trial),,,,,,,
+ci_a271c83,2026-12-25,a271c83,both,CI from a clean clone with an empty HOME: passed (28 min 48 s; beside the second ECO round's trial),,,,,,,

@@ -346,8 +346,8 @@ global placement; the floorplan and scan check on the placed tile, and once on
 a deliberately broken database that it must fail; the clock-gating and SLVT
 check on the placed tile and on a broken copy; and `signoff run --early` on
 the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
-run from a clean clone of commit 5cc5d88 with an empty HOME took 27 min 41 s
-on this machine (ci_5cc5d88).
+run from a clean clone of commit a271c83 with an empty HOME took 28 min 48 s
+on this machine, beside a detailed router (ci_a271c83).
 
 ## Other targets
 
