@@ -299,4 +299,11 @@ the first iteration, and listed the net::
     ECO session 1 stopped on DRT-1231; running again
     ECO: net16545 loses its wire (named by DRT-1231 in an earlier session)
 
-The second session was routing when this record was written.
+The second session, from the database as the first had it and with
+that net's wire off, read 0 violations at 10% of its first iteration, 10
+at 20%, 735 at 30% and 750 at 40%, and stopped there on DRT-1231 at
+``u_fwd_tx.g_entry[43].entry_data[7]$_DFF_P_/SE`` (net16394), as the
+second attempt of core_eco2_5 had. So the violations of the stalled
+attempt arise afresh between 20% and 30% of the first iteration, and are
+not only carried from a stopped attempt. The third session, with both
+nets' wires off, was routing when this record was written.

@@ -165,8 +165,11 @@ Each miss stands in `signoff/pending` with its figure. In short:
   into the next attempt in the same session was not found. Since commit
   a4e7b51 a round that stops on DRT-1231 runs again in a new session
   (at most four), which takes the named nets' wires off before routing;
-  the second round was started so (core_eco2_7) and had not ended at
-  this commit. Because `flow/core/eco.tcl` changed, the next `make
+  the second round was started so (core_eco2_7). Its second session,
+  from a fresh state, also reached 750 violations within 40% of the
+  router's first iteration before it stopped on DRT-1231 again, so those
+  violations are not only carried over; its third session had not ended
+  at this commit. Because `flow/core/eco.tcl` changed, the next `make
   signoff` also runs the first round again. So the
   threshold-voltage ECO, the final stage, the views and the sign-off of
   the new layout have not run. The tree
