@@ -307,3 +307,16 @@ second attempt of core_eco2_5 had. So the violations of the stalled
 attempt arise afresh between 20% and 30% of the first iteration, and are
 not only carried from a stopped attempt. The third session, with both
 nets' wires off, was routing when this record was written.
+
+Where the violations lie: the six buffers that the second round puts at
+drivers (BUFx6f) stand at (258.4, 28.4), (258.8, 27.5), (258.0, 23.8),
+(262.9, 59.7), (217.3, 35.6) and (217.8, 65.3) um in core_eco2_5's
+database, three of them within 5 um of one another beside the hold buffer
+``hold38801`` at (258.5, 27.3) um, among the hold buffers that the
+earlier stages put near the south edge (scratch odb listing). The router
+violations of core_eco2_5 cluster there (20 um bins: 86 at x 260 to 280,
+y 40 to 60; 85 at x 200 to 220, y 40 to 60; 47 at x 240 to 260, y 20 to
+40; 46 at x 200 to 220, y 20 to 40) and at (280, 300) um, near another
+group of hold buffers. The earlier runs of this round with thirteen
+BUFx12f had stalled the same way around their new buffers
+(runs/core_eco2_2.rst).
