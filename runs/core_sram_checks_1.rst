@@ -306,7 +306,9 @@ at 20%, 735 at 30% and 750 at 40%, and stopped there on DRT-1231 at
 second attempt of core_eco2_5 had. So the violations of the stalled
 attempt arise afresh between 20% and 30% of the first iteration, and are
 not only carried from a stopped attempt. The third session, with both
-nets' wires off, was routing when this record was written.
+nets' wires off, was routing (1,211 violations at 60% of its first
+iteration) when the machine was replaced; the build folder went with it,
+so that session's result is not known and none of its logs was kept.
 
 Where the violations lie: the six buffers that the second round puts at
 drivers (BUFx6f) stand at (258.4, 28.4), (258.8, 27.5), (258.0, 23.8),

@@ -171,6 +171,6 @@ core_eco_11,2026-12-25,cc4403b,dfc_core,first slew-repair round in make_signoff_
 core_eco2_5,2026-12-25,cc4403b,dfc_core,second slew-repair round in make_signoff_7: two router stops (DRT-1231) and the third attempt stalled at 760 violations for 64 iterations; stage failed its router check,-55.78,-868.55,-5.26,,760,,
 make_signoff_7,2026-12-25,cc4403b,both,make signoff on make_signoff_6's build folder: tile SIGNOFF PASS (tile_signoff_12); top routed clean (core_route_6) and through the first ECO round; stopped after the second round failed (core_eco2_5),,,,,,,
 core_eco2_6,2026-12-25,5737641,dfc_core,second slew-repair round again on core_eco_11 with a retry that takes the stopped attempt's wires off (its own command line with the stage settings): the retry found wires on 1 net only; change reverted in ea550a3; stopped in its second attempt,,,,,,,
-core_eco2_7,2026-12-25,a4e7b51,dfc_core,second slew-repair round on core_eco_11 with the DRT-1231 retry in a new session (the rule's recipe run outside make); running at this record,,,,,,,
+core_eco2_7,2026-12-25,a4e7b51,dfc_core,second slew-repair round on core_eco_11 with the DRT-1231 retry in a new session (the rule's recipe run outside make): sessions 1 and 2 stopped on DRT-1231; session 3 lost with the build folder when the machine was replaced (1,211 violations at 60% of its first iteration); result not known,,,,,,,
 ci_ac71cba,2026-12-25,ac71cba,both,CI from a clean clone with an empty HOME: passed (29 min 0 s; beside the second ECO round's trial),,,,,,,
 ci_a271c83,2026-12-25,a271c83,both,CI from a clean clone with an empty HOME: passed (28 min 48 s; beside the second ECO round's trial),,,,,,,

@@ -168,8 +168,9 @@ Each miss stands in `signoff/pending` with its figure. In short:
   the second round was started so (core_eco2_7). Its second session,
   from a fresh state, also reached 750 violations within 40% of the
   router's first iteration before it stopped on DRT-1231 again, so those
-  violations are not only carried over; its third session had not ended
-  at this commit. Because `flow/core/eco.tcl` changed, the next `make
+  violations are not only carried over; its third session was lost with
+  the build folder when the machine was replaced, at 1,211 violations
+  within 60% of its first iteration, so its result is not known. Because `flow/core/eco.tcl` changed, the next `make
   signoff` also runs the first round again. So the
   threshold-voltage ECO, the final stage, the views and the sign-off of
   the new layout have not run. The tree
