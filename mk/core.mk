@@ -270,6 +270,18 @@ $(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_RESU
 # (one group at an SRAM's edge). With the limit itself and the smaller
 # buffer, 5 nets changed and the router ended with no violation in 6
 # iterations (core_eco2_4).
+#
+# On the layout with the SRAM checks derated, the round put 6 BUFx6f at
+# drivers among the hold buffers near the south edge, and its router kept
+# 760 violations for 64 iterations around them (core_eco2_5); the round
+# therefore also takes off the wires that cross its new cells on M1 to M3
+# (ECO_CLEAR_OVER_CELLS, eco.tcl gives the reason). The first round routed
+# clean without it (core_eco_11) and is left as it ran. After the first
+# round, 9 flops of one leaf of the update engine's skid clock read up to
+# 330.3 ps of clock slew at SS, over the 320 ps limit (core_eco_11), and no
+# later stage changes a clock net: this round puts the flops over 300 ps
+# (the limit less 20 ps for the new routes) behind buffers of their own at
+# their centres (ECO_CLOCK_SLEW, clock_split.tcl), before its hold pass.
 CORE_ECO2_INPUTS = $(CORE_ECO_INPUTS)
 CORE_ECO2_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                    $(CORE_ECO_COMMON_VARS) \
@@ -281,6 +293,8 @@ CORE_ECO2_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                    ECO_DRIVER_SLEW=320 \
                    ECO_DRIVER_BUFFER=BUFx6f_ASAP7_75t_SL \
                    ECO_DRIVER_PREFIX=eco2_driver \
+                   ECO_CLEAR_OVER_CELLS=1 \
+                   ECO_CLOCK_SLEW=300 \
                    RUN_LOG_NAME_STEM=5_2_eco2
 CORE_ECO2_KEY = $(CORE_ECO2_VARS)
 

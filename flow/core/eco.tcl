@@ -375,6 +375,84 @@ foreach net [$block getNets] {
   }
 }
 
+# Wires over new cells: the second round's router kept 760 violations for
+# 64 iterations (403 of them shorts, most on M2 to M4) in groups around
+# its new buffers, among the hold buffers near the south edge (core_eco2_5,
+# runs/core_sram_checks_1.rst, section 10), while the first round's router
+# fixed 14,880 in seven iterations (core_eco_11). The violations that stay
+# are those against wires that the router keeps, and the neighbour rule
+# above takes off only the nets of nearby cells, not the wires of other
+# nets that cross a new cell on its pins' layers. With ECO_CLEAR_OVER_CELLS
+# = 1, every signal net with a wire or via on M1 to M3 over a new, resized
+# or moved cell (its box 0.1 um wider on each side) loses its wire too;
+# clock nets keep theirs, as above.
+set over_cells 0
+if {[info exists ::env(ECO_CLEAR_OVER_CELLS)] && $::env(ECO_CLEAR_OVER_CELLS)} {
+  set cgrid [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    set box [$inst getBBox]
+    set cbox [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+                   [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+    lassign $cbox x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend cgrid $i,$j $cbox
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"
+        || [dict exists $dirty [$net getName]] || [dict exists $neighbour_nets [$net getName]]} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $shape]} {
+        set s [$shape cget -shape]
+        if {[$s isVia]} {
+          set via [$s getTechVia]
+          if {$via eq "NULL"} {
+            set via [$s getVia]
+          }
+          if {[[$via getBottomLayer] getName] ni {M1 M2 M3}} {
+            continue
+          }
+        } elseif {[[$s getTechLayer] getName] ni {M1 M2 M3}} {
+          continue
+        }
+        for {set i [expr {[$s xMin] / $bin}]} {!$hit && $i <= [$s xMax] / $bin} {incr i} {
+          for {set j [expr {[$s yMin] / $bin}]} {!$hit && $j <= [$s yMax] / $bin} {incr j} {
+            if {![dict exists $cgrid $i,$j]} {
+              continue
+            }
+            foreach box [dict get $cgrid $i,$j] {
+              lassign $box x0 y0 x1 y1
+              if {[$s xMax] > $x0 && [$s xMin] < $x1 && [$s yMax] > $y0 && [$s yMin] < $y1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set dirty [$net getName] $net
+      incr over_cells
+    }
+  }
+  puts "ECO: $over_cells nets with a wire over a new, resized or moved cell lose their wires"
+}
+
 # The router follows pin changes made in its incremental mode only, so each
 # net's first pin is connected again, which marks the net for it.
 dict for {name net} $dirty {
