@@ -235,13 +235,17 @@ $(CORE_RESULTS)/5_2_route_drt.spef: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_STA
 # round whose router stops on a pin without access point (DRT-1231) lists
 # that pin's net and ends; the round then runs again in a new session, which
 # takes the listed nets' wires off before routing (eco.tcl gives the
-# reason), at most four sessions in all.
+# reason), at most four sessions in all. Recipes run with -e and pipefail
+# (Makefile), so a list not yet written counts as empty without a failing
+# command, and the session's own status is left to the tests after it.
 define core_eco_sessions
 	for session in 1 2 3 4; do \
-	  lines=$$(cat $(CORE_RESULTS)/$(3)_retry_nets.txt 2>/dev/null | wc -l); \
-	  $(CORE_ORFS) $(1) run; \
+	  lines=0; \
+	  if test -f $(CORE_RESULTS)/$(3)_retry_nets.txt; then lines=$$(wc -l < $(CORE_RESULTS)/$(3)_retry_nets.txt); fi; \
+	  $(CORE_ORFS) $(1) run || true; \
 	  test -f $(2) && break; \
-	  test $$(cat $(CORE_RESULTS)/$(3)_retry_nets.txt 2>/dev/null | wc -l) -gt $$lines || break; \
+	  test -f $(CORE_RESULTS)/$(3)_retry_nets.txt || break; \
+	  test $$(wc -l < $(CORE_RESULTS)/$(3)_retry_nets.txt) -gt $$lines || break; \
 	  echo "ECO session $$session stopped on DRT-1231; running again"; \
 	done
 	test -f $(2)
