@@ -322,3 +322,35 @@ y 40 to 60; 85 at x 200 to 220, y 40 to 60; 47 at x 240 to 260, y 20 to
 group of hold buffers. The earlier runs of this round with thirteen
 BUFx12f had stalled the same way around their new buffers
 (runs/core_eco2_2.rst).
+
+13 The rebuild from an empty build folder (make_stages_1)
+=========================================================
+
+The machine was replaced with an empty build folder, so every stage ran
+again from committed files, one ``make`` target after another (tile-final,
+tile-views, core-synth, core-floorplan, core-place, core-cts, core-grt,
+core-drt, core-eco, core-eco2): the tile and the top up to placement at
+commit a975780, the tree stage, global and detailed route at 2a7abef
+(9f8d124, committed meanwhile, changes none of their inputs), the ECO
+rounds at 5e5112c. None of these commits changes an input of the stages
+before the first ECO round, and the stages repeat the earlier build to the
+last reported digit:
+
+- Tile: tile-final 23 min from empty; ``signoff run`` on it SIGNOFF PASS,
+  28 passed, +18.61 ps setup at SS, +5.71 ps hold at FF, 1,490.7 um² of
+  cells (tile_signoff_13, tile_signoff_12's figures).
+- Top tree stage (core_cts_6): 11,442 and then 9 hold buffers, setup
+  +0.16 ps and hold stuck at -50.33 ps, as core_cts_5.
+- Global route (core_grt_21, 36 min): -1.32 ps setup and -1.55 ps hold,
+  no overflow, as core_grt_20.
+- Detailed route (core_route_7, twelve threads): 21,705 violations after
+  the first iteration, then 2,498, 1,383, 59, 6, 6, 1 for four iterations
+  and 0 after the eleventh, as core_route_6, in 48 min 0 s (core_route_6:
+  1 h 39 min 48 s), peak 30.6 GB.
+
+The first ``make core-eco`` on it failed in under a second without a
+message: the session loop of commit a4e7b51 counted the DRT-1231 list with
+``cat`` on a file not yet written, and the Makefile runs recipes with
+``-eo pipefail``, which ended the recipe before the first session.
+core_eco2_7 had run the loop outside make, so it was not seen there.
+Commit 5e5112c counts the list as empty until it exists.
