@@ -329,10 +329,10 @@ BUFx12f had stalled the same way around their new buffers
 The machine was replaced with an empty build folder, so every stage ran
 again from committed files, one ``make`` target after another (tile-final,
 tile-views, core-synth, core-floorplan, core-place, core-cts, core-grt,
-core-drt, core-eco, core-eco2): the tile and the top up to placement at
-commit a975780, the tree stage, global and detailed route at 2a7abef
-(9f8d124, committed meanwhile, changes none of their inputs), the ECO
-rounds at 5e5112c. None of these commits changes an input of the stages
+core-drt, core-eco, core-eco2): the tile and the top's synthesis at
+commit a975780, the top's later stages up to detailed routing and the
+tile's sign-off at 2a7abef (9f8d124, committed meanwhile, changes none of
+their inputs), the ECO rounds at 5e5112c. None of these commits changes an input of the stages
 before the first ECO round, and the stages repeat the earlier build to the
 last reported digit:
 

@@ -175,7 +175,7 @@ core_eco2_7,2026-12-25,a4e7b51,dfc_core,second slew-repair round on core_eco_11 
 ci_ac71cba,2026-12-25,ac71cba,both,CI from a clean clone with an empty HOME: passed (29 min 0 s; beside the second ECO round's trial),,,,,,,
 ci_a271c83,2026-12-25,a271c83,both,CI from a clean clone with an empty HOME: passed (28 min 48 s; beside the second ECO round's trial),,,,,,,
 ci_2a7abef,2026-12-25,2a7abef,both,CI from a clean clone with an empty HOME: passed (20 min 55 s; beside the top's global route),,,,,,,
-tile_signoff_13,2026-12-25,a975780,dfc_tile,sign-off in make_stages_1 from an empty build folder: SIGNOFF PASS (28 passed; tile_signoff_12's figures),18.61,0,5.71,,0,1490.7,
+tile_signoff_13,2026-12-25,2a7abef,dfc_tile,sign-off in make_stages_1 from an empty build folder: SIGNOFF PASS (28 passed; tile_signoff_12's figures),18.61,0,5.71,,0,1490.7,
 core_cts_6,2026-12-25,2a7abef,dfc_core,tree stage in make_stages_1 from an empty build folder: 11442 and 9 hold buffers; hold stuck at -50.33 (core_cts_5's figures),0.16,,-50.33,,,,
 core_grt_21,2026-12-25,2a7abef,dfc_core,global route in make_stages_1 (36 min): core_grt_20's figures; no overflow,-1.32,-1.32,-1.55,0,,,
 core_route_7,2026-12-25,2a7abef,dfc_core,detailed route of core_grt_21 in make_stages_1 on twelve threads: 0 violations after 11 iterations as core_route_6 (48 min 0 s),,,,,0,,
