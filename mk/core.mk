@@ -286,9 +286,6 @@ $(CORE_RESULTS)/5_2_route_eco.odb: $(CORE_RESULTS)/5_2_route_drt.odb $(CORE_RESU
 # later stage changes a clock net: this round puts the flops over 300 ps
 # (the limit less 20 ps for the new routes) behind buffers of their own at
 # their centres (ECO_CLOCK_SLEW, clock_split.tcl), before its hold pass.
-# Its hold pass left -3.74 ps on an SRAM's chip enable (core_eco2_5); it
-# may now take setup (ECO_HOLD_ALLOW_SETUP, eco.tcl gives the reason),
-# which is left to the threshold-voltage ECO.
 CORE_ECO2_INPUTS = $(CORE_ECO_INPUTS)
 CORE_ECO2_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                    $(CORE_ECO_COMMON_VARS) \
@@ -302,7 +299,6 @@ CORE_ECO2_VARS   = NUM_CORES=$(CORE_ROUTE_CORES) \
                    ECO_DRIVER_PREFIX=eco2_driver \
                    ECO_CLEAR_OVER_CELLS=1 \
                    ECO_CLOCK_SLEW=300 \
-                   ECO_HOLD_ALLOW_SETUP=1 \
                    RUN_LOG_NAME_STEM=5_2_eco2
 CORE_ECO2_KEY = $(CORE_ECO2_VARS)
 

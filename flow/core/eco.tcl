@@ -191,19 +191,6 @@ proc buffer_slow_drivers {} {
   puts "ECO: $inserted buffers at drivers of nets over $limit ps"
 }
 unset_dont_use [get_lib_cells */HB*]
-# The hold pass puts no buffer that would cause a setup miss (the
-# resizer's documented rule), so it leaves an endpoint whose paths have no
-# setup slack to give. The first round stopped at -5.69 ps and the second
-# at -3.74 ps on an SRAM's chip enable (RSZ-0064; core_eco_11,
-# core_eco2_5); with the derated setup times the macros' inputs are the
-# top's worst setup endpoints before the threshold-voltage ECO, though that
-# pin's setup slack was not read. With ECO_HOLD_ALLOW_SETUP = 1 the pass
-# may take setup, which is left to the threshold-voltage ECO after the
-# last round (its swaps keep each cell's hold slack).
-set hold_args {}
-if {[info exists ::env(ECO_HOLD_ALLOW_SETUP)] && $::env(ECO_HOLD_ALLOW_SETUP)} {
-  set hold_args -allow_setup_violations
-}
 set passes {design hold setup hold}
 if {[info exists ::env(ECO_REPAIR)]} {
   set passes $::env(ECO_REPAIR)
@@ -211,7 +198,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
 foreach pass $passes {
   switch -- $pass {
     design { repair_design -slew_margin 10 -cap_margin 10 -verbose }
-    hold   { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose {*}$hold_args }
+    hold   { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose }
     setup  { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose }
     drivers { buffer_slow_drivers }
     default { error "ECO: unknown repair pass $pass" }
