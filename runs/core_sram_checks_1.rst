@@ -354,3 +354,52 @@ message: the session loop of commit a4e7b51 counted the DRT-1231 list with
 ``-eo pipefail``, which ended the recipe before the first session.
 core_eco2_7 had run the loop outside make, so it was not seen there.
 Commit 5e5112c counts the list as empty until it exists.
+
+The first round (core_eco_12, ``make core-eco`` at commit 5e5112c, 45 min)
+repeated core_eco_11: 23 buffers at drivers over 300 ps, hold 903
+endpoints found and 7 buffers (-5.69 ps, RSZ-0064), 7,873 neighbour nets
+taken off, the router at 14,880 violations after its first iteration and 0
+after the seventh, and after routing, extracted, setup -197.59 ps (TNS
+-3,286.81 ps) and hold -5.26 ps.
+
+14 The second round with its three changes (core_eco2_8)
+========================================================
+
+``make core-eco2`` at commit 5e5112c on core_eco_12's result. The round now
+splits clock leaves whose flops read over 300 ps (commit 2a7abef), takes
+off the wires that cross its new cells on M1 to M3 (2a7abef), and lets its
+hold pass take setup (9f8d124). Tool lines of ``logs/5_2_eco2.log``
+(extracted parasitics, both corners in one session, ps)::
+
+    before repair                              setup -197.59   hold -5.26
+    clock split: 9 flop clock pins of 1 leaf behind 1 buffer
+    6 buffers at drivers over 320 ps                 -93.48         -5.26
+      (hold38756 572.4 ps, hold38801 478.7, hold38683 473.7,
+       hold31963 407.2, hold38488 349.8, place13632 326.9)
+    hold, may take setup (37 found, 3 buffers)      -165.16         +3.00
+    628 neighbour nets and 122 nets over new cells lose their wires;
+      36 new or resized cells, 716 wires taken off, 22 nets given guides
+      over their pins
+
+The worst setup endpoint after the drivers pass is
+``u_update.skid_data[8]$_DFF_P_/D``, one of the split leaf's flops: its
+required time fell from 1,657.26 to 1,566.98 ps, since the clock reaches
+it earlier behind the new buffer (core_eco2_5, without the split, read
+-41.43 ps after this pass). The hold pass then met hold by taking the same
+endpoint to -165.16 ps (TNS -758.85 to -1,706.91 ps), more than the
+threshold-voltage ECO has recovered on any layout (about 83 ps,
+core_eco2_4 to core_eco_vt_9), so that change was reverted (commit
+ebe4241).
+
+The router took the course of core_eco2_7: its first session stopped on
+DRT-1231 at ``u_fwd_tx.g_entry[35].entry_data[3]$_DFF_P_/SE`` (net16545)
+at about 20% of the first iteration; the second, with that net's wire
+off, read 0 violations at 10%, 18 at 20%, 828 at 30% and 850 at 40%, and
+stopped on DRT-1231 at ``u_fwd_tx.g_entry[43].entry_data[7]$_DFF_P_/SE``
+(net16394). So taking off the wires over the new cells did not change the
+router's course. The third session was stopped during pin access, since
+the first two had repeated core_eco2_7. The two flops stand at (283.1,
+303.8) and (262.1, 270.5) um in core_eco_12's database (scratch odb
+listing), far from the six driver buffers (near the south edge, y = 23 to
+65 um); net16545 and net16394 are scan-enable nets of 50 and 34 pins
+driven by the buffers place16546 and place16395.

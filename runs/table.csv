@@ -179,3 +179,5 @@ tile_signoff_13,2026-12-25,2a7abef,dfc_tile,sign-off in make_stages_1 from an em
 core_cts_6,2026-12-25,2a7abef,dfc_core,tree stage in make_stages_1 from an empty build folder: 11442 and 9 hold buffers; hold stuck at -50.33 (core_cts_5's figures),0.16,,-50.33,,,,
 core_grt_21,2026-12-25,2a7abef,dfc_core,global route in make_stages_1 (36 min): core_grt_20's figures; no overflow,-1.32,-1.32,-1.55,0,,,
 core_route_7,2026-12-25,2a7abef,dfc_core,detailed route of core_grt_21 in make_stages_1 on twelve threads: 0 violations after 11 iterations as core_route_6 (48 min 0 s),,,,,0,,
+core_eco_12,2026-12-25,5e5112c,dfc_core,first slew-repair round in make_stages_1 (45 min): core_eco_11's figures; router clean after 7 iterations,-197.59,-3286.81,-5.26,,0,,
+core_eco2_8,2026-12-25,5e5112c,dfc_core,second round with the leaf split (ECO_CLOCK_SLEW 300); wires over new cells taken off; hold pass allowed to take setup: hold +3.00 but setup -165.16 (reverted in ebe4241); router stopped twice on DRT-1231 as core_eco2_7 (850 violations at 40%); stopped,-165.16,-1706.91,3.00,,,,
