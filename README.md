@@ -31,7 +31,10 @@ current constraints: that rebuild (make_signoff_6 and make_signoff_7,
 runs/core_sram_checks_1.rst) routed the top with no violation
 (core_route_6) and passed the first slew-repair round (core_eco_11), and
 stopped when the second round's router was left with 760 violations
-(core_eco2_5; under "Open"). So `make signoff` at the current commit does
+(core_eco2_5; under "Open"). A rebuild from an empty build folder
+(make_stages_1) repeated every stage to the first round's end to the last
+reported digit (tile_signoff_13, core_route_7, core_eco_12), and the second
+round's router again stopped on pins without access point (core_eco2_8). So `make signoff` at the current commit does
 not rebuild the top's GDS, views and sign-off figures given below: it
 builds the top from the current constraints and global-route margins, and
 that build has not yet been carried past the second slew-repair round. The
@@ -107,7 +110,9 @@ core_signoff_12, core_reports_6, flat_timing_6 and ir_levels_6
 (make_signoff_6) and ci_5cc5d88 at 5cc5d88; core_grt_20 at 5cc5d88 with its
 margins given on the command line, as committed in b9ff6c3; core_route_5
 at b9ff6c3; tile_signoff_12, core_route_6, core_sram_checks_2, core_eco_11
-and core_eco2_5 (make_signoff_7) at cc4403b; core_eco2_6 at 5737641; core_eco2_7 at a4e7b51; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+and core_eco2_5 (make_signoff_7) at cc4403b; core_eco2_6 at 5737641; core_eco2_7 at a4e7b51;
+tile_signoff_13, core_cts_6, core_grt_21 and core_route_7 (make_stages_1) at 2a7abef; core_eco_12 and
+core_eco2_8 at 5e5112c; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
 their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -170,7 +175,17 @@ Each miss stands in `signoff/pending` with its figure. In short:
   router's first iteration before it stopped on DRT-1231 again, so those
   violations are not only carried over; its third session was lost with
   the build folder when the machine was replaced, at 1,211 violations
-  within 60% of its first iteration, so its result is not known. Because `flow/core/eco.tcl` changed, the next `make
+  within 60% of its first iteration, so its result is not known. The
+  rebuild from an empty build folder (make_stages_1,
+  runs/core_sram_checks_1.rst, sections 13 and 14) repeated the tile's
+  sign-off, the top's routing (core_route_7, 48 min) and the first round
+  (core_eco_12). Its second round (core_eco2_8) also split the skid
+  clock's leaf (9 flops behind a buffer), took off the wires over its new
+  cells and let its hold pass take setup: hold met (+3.00 ps), but setup
+  fell to -165.16 ps on a flop of the split leaf (-93.48 ps before the
+  hold pass), so the hold change was reverted (commit ebe4241), and the
+  router stopped twice on DRT-1231 at the same two scan-enable pins as
+  core_eco2_7, with 850 violations at 40% of its first iteration. Because `flow/core/eco.tcl` changed, the next `make
   signoff` also runs the first round again. So the
   threshold-voltage ECO, the final stage, the views and the sign-off of
   the new layout have not run. The tree
