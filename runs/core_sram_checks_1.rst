@@ -403,3 +403,24 @@ the first two had repeated core_eco2_7. The two flops stand at (283.1,
 listing), far from the six driver buffers (near the south edge, y = 23 to
 65 um); net16545 and net16394 are scan-enable nets of 50 and 34 pins
 driven by the buffers place16546 and place16395.
+
+A scratch copy of ``flow/core/eco.tcl`` (core_eco2_9) ran the round as
+committed at ebe4241 (the leaf split and the wires over new cells, the
+hold pass not taking setup), with the two nets of core_eco2_8 listed from
+the start, listed the changed cells, wrote the database before routing
+and ran two router iterations. Hold: 37 endpoints found, 5 buffers, -3.74
+ps left (RSZ-0064), setup -93.48 ps (TNS -761.53 ps). The 38 new or
+resized cells are the leaf's buffer, the six driver buffers and 31 HB4xp67
+hold cells, most near the south edge (x = 200 to 266 um, y = 21 to 72
+um) and six at x = 272 to 308 um, y = 291 to 306 um; the flop of the
+first DRT-1231 stop, at (283.07, 303.75) um, has none beside it, the
+nearest (hold39048) 2.5 um to its left in its row. The router read 22
+violations at 20% of its first iteration, 904 at 30%, 2,401 at 100% and
+3,026 after it, and 115 after the second (38 rechecks, 24 shorts, 24 metal
+spacings, 18 end-of-line keep-outs, 7 cut spacings, 4 end-of-line
+spacings; 54 on M2 and 31 on M3; in 20 um bins 14 at (200, 0), 12 at
+(280, 280), 11 at (200, 80) and 11 at (260, 40); 25 of them against the
+supply nets). So a session with both nets' wires off from its start falls
+from its first iteration's peak, where core_eco2_5's third attempt, in
+the session of the two stops, began and ended at 760. ``make core-eco2``
+was then run again at ebe4241 (core_eco2_10).
