@@ -365,8 +365,8 @@ global placement; the floorplan and scan check on the placed tile, and once on
 a deliberately broken database that it must fail; the clock-gating and SLVT
 check on the placed tile and on a broken copy; and `signoff run --early` on
 the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
-run from a clean clone of commit a271c83 with an empty HOME took 28 min 48 s
-on this machine, beside a detailed router (ci_a271c83).
+run from a clean clone of commit 95ed2b3 with an empty HOME took 20 min 2 s
+on this machine, beside the first ECO round's router (ci_95ed2b3).
 
 ## Other targets
 
