@@ -424,3 +424,10 @@ supply nets). So a session with both nets' wires off from its start falls
 from its first iteration's peak, where core_eco2_5's third attempt, in
 the session of the two stops, began and ended at 760. ``make core-eco2``
 was then run again at ebe4241 (core_eco2_10).
+
+Reverting commit 9f8d124 changed the content of ``flow/core/eco.tcl``, an
+input of both rounds, so ``make core-eco2`` ran the first round again
+(core_eco_13, 39 min, at commit ebe4241): it repeated core_eco_11 and
+core_eco_12 to the last reported digit (router 14,880, 840, 383, 2, 1, 1,
+0; after routing -197.59 ps setup, TNS -3,286.81 ps, -5.26 ps hold). The
+second round (core_eco2_10) followed it in the same target.

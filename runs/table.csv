@@ -183,3 +183,4 @@ core_eco_12,2026-12-25,5e5112c,dfc_core,first slew-repair round in make_stages_1
 core_eco2_8,2026-12-25,5e5112c,dfc_core,second round with the leaf split (ECO_CLOCK_SLEW 300); wires over new cells taken off; hold pass allowed to take setup: hold +3.00 but setup -165.16 (reverted in ebe4241); router stopped twice on DRT-1231 as core_eco2_7 (850 violations at 40%); stopped,-165.16,-1706.91,3.00,,,,
 core_eco2_9,2026-12-25,ebe4241,dfc_core,scratch copy of the second round (committed settings; core_eco2_8's two nets off from the start; two router iterations): hold -3.74 after 5 buffers; router 3026 after the first iteration and 115 after the second,-93.48,-761.53,-3.74,,115,,
 ci_95ed2b3,2026-12-25,95ed2b3,both,CI from a clean clone with an empty HOME: passed (20 min 2 s; beside the first ECO round),,,,,,,
+core_eco_13,2026-12-25,ebe4241,dfc_core,first slew-repair round again (make core-eco2 after the revert changed eco.tcl; 39 min): core_eco_11's figures; router clean after 7 iterations,-197.59,-3286.81,-5.26,,0,,
