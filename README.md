@@ -112,7 +112,7 @@ margins given on the command line, as committed in b9ff6c3; core_route_5
 at b9ff6c3; tile_signoff_12, core_route_6, core_sram_checks_2, core_eco_11
 and core_eco2_5 (make_signoff_7) at cc4403b; core_eco2_6 at 5737641; core_eco2_7 at a4e7b51;
 tile_signoff_13, core_cts_6, core_grt_21 and core_route_7 (make_stages_1) at 2a7abef; core_eco_12 and
-core_eco2_8 at 5e5112c; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+core_eco2_8 at 5e5112c; core_eco2_9 (scratch) and core_eco_13 at ebe4241; ci_95ed2b3 at 95ed2b3; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
 their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -185,7 +185,16 @@ Each miss stands in `signoff/pending` with its figure. In short:
   fell to -165.16 ps on a flop of the split leaf (-93.48 ps before the
   hold pass), so the hold change was reverted (commit ebe4241), and the
   router stopped twice on DRT-1231 at the same two scan-enable pins as
-  core_eco2_7, with 850 violations at 40% of its first iteration. Because `flow/core/eco.tcl` changed, the next `make
+  core_eco2_7, with 850 violations at 40% of its first iteration. A
+  scratch session of the round as now committed, with both nets' wires
+  off from its start, fell from 3,026 router violations after the first
+  iteration to 115 after the second (core_eco2_9), so the round, whose
+  third session starts so, was run again (`make core-eco2` at commit
+  ebe4241, which ran the first round again too: core_eco_13, the same
+  figures); its result (core_eco2_10) had not come in at this commit.
+  The leaf split makes the clock reach the split flops earlier, so the
+  worst setup before the threshold-voltage ECO is -93.48 ps, on
+  `u_update.skid_data[8]`, against -41.43 ps in core_eco2_5. Because `flow/core/eco.tcl` changed, the next `make
   signoff` also runs the first round again. So the
   threshold-voltage ECO, the final stage, the views and the sign-off of
   the new layout have not run. The tree
