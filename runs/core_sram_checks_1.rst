@@ -431,3 +431,36 @@ input of both rounds, so ``make core-eco2`` ran the first round again
 core_eco_12 to the last reported digit (router 14,880, 840, 383, 2, 1, 1,
 0; after routing -197.59 ps setup, TNS -3,286.81 ps, -5.26 ps hold). The
 second round (core_eco2_10) followed it in the same target.
+
+15 The second round as committed (core_eco2_10) and the threshold-voltage ECO (core_eco_vt_10)
+==============================================================================================
+
+``make core-eco2`` at commit ebe4241 (the target began at 13:27 with the
+first round, core_eco_13, and ended at 15:06). The repair before routing
+was core_eco2_9's in each session: the leaf split (9 flop clock pins
+behind 1 buffer), 6 buffers at drivers (setup -93.48 ps, TNS -758.85 ps),
+hold 37 endpoints found and 5 buffers (-3.74 ps, RSZ-0064), 687 neighbour
+nets and 129 nets over new cells losing their wires, 780 wires taken off.
+Session 1 stopped on DRT-1231 at ``u_fwd_tx.g_entry[35].entry_data[3]``
+(net16545) at about 20% of the first iteration, session 2 at
+``g_entry[43].entry_data[7]`` (net16394) after 898 violations at 30% and
+919 at 40%, and session 3, with both nets' wires off from its start, ended
+its iterations at 3,026, 115, 45, 7, 7 and 0 violations: the round's
+router check passed. After routing, extracted (``logs/5_2_eco2.log``,
+both corners in one session):
+
+- setup -106.38 ps (TNS -808.79 ps), worst on
+  ``u_update.skid_data[8]$_DFF_P_/D``, then ``skid_data[29]`` (-96.75)
+  and ``skid_tag[0]`` (-75.26): flops of the split leaf;
+- hold -5.26 ps on ``u_weight_path.pair[0].write_address[7]$_DFF_P_/SI``
+  and -4.20 ps on ``u_stash.u_slot_macro[2].u_macro/ce_in``;
+- slew over 320 ps on one net: ``hold39035/Y`` 368.64 ps, whose load
+  ``u_sequencer.bank[1].entry[10].data[8]$_DFF_P_/D`` reads 371.29 ps
+  (hold39035 is one of the round's own hold buffers);
+- 1,030 flop clock pins over 60 ps at SS (1,040 after the first round).
+
+The threshold-voltage ECO (core_eco_vt_10, in ``make core-final``) swapped
+504 cells (33 refused by the hold guard, none taken back), including the
+driver of the one net over the slew limit, and its session reads setup
++10.07 ps (TNS 0) and hold -4.20 ps (TNS -4.20 ps); 3.68% of the core's
+cells are SLVT.

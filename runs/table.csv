@@ -184,3 +184,5 @@ core_eco2_8,2026-12-25,5e5112c,dfc_core,second round with the leaf split (ECO_CL
 core_eco2_9,2026-12-25,ebe4241,dfc_core,scratch copy of the second round (committed settings; core_eco2_8's two nets off from the start; two router iterations): hold -3.74 after 5 buffers; router 3026 after the first iteration and 115 after the second,-93.48,-761.53,-3.74,,115,,
 ci_95ed2b3,2026-12-25,95ed2b3,both,CI from a clean clone with an empty HOME: passed (20 min 2 s; beside the first ECO round),,,,,,,
 core_eco_13,2026-12-25,ebe4241,dfc_core,first slew-repair round again (make core-eco2 after the revert changed eco.tcl; 39 min): core_eco_11's figures; router clean after 7 iterations,-197.59,-3286.81,-5.26,,0,,
+core_eco2_10,2026-12-25,ebe4241,dfc_core,second slew-repair round as committed (leaf split; wires over new cells off): sessions 1 and 2 stopped on DRT-1231; session 3 routed clean in 6 iterations; after routing setup -106.38 and hold -5.26 (extracted); one net over 320 ps (hold39035/Y 368.64),-106.38,-808.79,-5.26,,0,,
+core_eco_vt_10,2026-12-25,ebe4241,dfc_core,threshold-voltage ECO on core_eco2_10 (504 swaps; 33 refused by the hold guard; SLVT 3.68%),10.07,0,-4.20,,,,
