@@ -464,3 +464,51 @@ The threshold-voltage ECO (core_eco_vt_10, in ``make core-final``) swapped
 driver of the one net over the slew limit, and its session reads setup
 +10.07 ps (TNS 0) and hold -4.20 ps (TNS -4.20 ps); 3.68% of the core's
 cells are SLVT.
+
+16 Final stage, views and sign-off of the new layout (core_final_11, core_signoff_13)
+=====================================================================================
+
+``make core-final`` (threshold-voltage ECO and final stage, 11 min), ``make
+core-views`` and ``make signoff-core`` (alone on the machine), at commit
+ebe4241 on core_eco2_10's result. The flow's final report reads setup
++10.07 ps, no slew, capacitance or fanout violator (worst slew slack
++10.77 ps against 320 ps), and hold -7.03 ps at the fast corner from
+``u_update.word_tokens[0]`` into ``u_stash.u_slot_macro[2].u_macro``.
+
+The sign-off command's run (core_signoff_13) ends with ``slack`` failing
+and ``clocks`` open; every other check it ran passes, ``electrical``,
+``ir``, ``drc``, ``lvs``, ``routing``, ``sdc``, ``corners``,
+``parasitics``, ``macros``, ``mutants`` and ``gatesim`` among them. The
+misses (tool lines of its log)::
+
+    fail setup/func/SS: -0.005294 ns (at least 0), upd_in_data[71] to
+         u_update.beat_data[71]$_DFF_P_/D; 15 of 34164 endpoints miss,
+         by 0.04487 ns in all
+    fail output_hold/func/FF: -0.007239 ns (at least 0),
+         u_fwd_tx.link_data[2]$_SDFF_PP0_/QN to fwd_out_data[2]; 37 of 295
+         endpoints miss, by 0.1956 ns in all
+    fail hold/func/FF: -0.004202 ns (at least 0),
+         u_update.word_tokens[0]$_SDFFE_PP0P_/QN to
+         u_stash.u_slot_macro[2].u_macro/ce_in; 1 of 34158 endpoints miss
+    (output_hold/shift/FF and hold/shift/FF alike)
+    fail port_skew/func/SS/clk: 0.15681 ns (at most 0.04445),
+         u_update.upd_out_data[35]$_SDFF_PP0_/CLK at 0.7735, mean 0.6167;
+         223 of 456 port registers over (TT 0.13723 ns, 222 over;
+         FF 0.12747 ns, 221 over)
+    fail slew/func/TT: 279.96 ps (at most 60),
+         u_update.first_data[81]$_DFF_P_/CLK; 978 of 14736 pins over
+         (shift alike)
+
+The five worst setup endpoints at SS are the update port's input
+registers (``beat_data[71]``, ``[58]``, ``[51]``, ``[27]``,
+``beat_valid``, -5.3 to -4.0 ps), where the flow read at least +10.07 ps:
+sign-off budgets each port from the port registers' mean clock arrival at
+its corner, and that spread (the port-register skew) is 59 ps wider than
+on the layout of commit 7b3f10b (156.8 against 97.6 ps at SS). The output
+hold misses come from the same spread. The hold miss into the stash
+macro's chip enable is the one that both ECO rounds' hold passes left
+(RSZ-0064); the flow read it at -4.20 ps, as sign-off does. No ECO has run
+on these findings: a further round would add hold delay on the
+``word_tokens`` branch of that enable and move the port registers' clock
+arrivals toward their mean, which changes the clock tree that the ECO
+stages leave alone.

@@ -186,3 +186,4 @@ ci_95ed2b3,2026-12-25,95ed2b3,both,CI from a clean clone with an empty HOME: pas
 core_eco_13,2026-12-25,ebe4241,dfc_core,first slew-repair round again (make core-eco2 after the revert changed eco.tcl; 39 min): core_eco_11's figures; router clean after 7 iterations,-197.59,-3286.81,-5.26,,0,,
 core_eco2_10,2026-12-25,ebe4241,dfc_core,second slew-repair round as committed (leaf split; wires over new cells off): sessions 1 and 2 stopped on DRT-1231; session 3 routed clean in 6 iterations; after routing setup -106.38 and hold -5.26 (extracted); one net over 320 ps (hold39035/Y 368.64),-106.38,-808.79,-5.26,,0,,
 core_eco_vt_10,2026-12-25,ebe4241,dfc_core,threshold-voltage ECO on core_eco2_10 (504 swaps; 33 refused by the hold guard; SLVT 3.68%),10.07,0,-4.20,,,,
+core_final_11,2026-12-25,ebe4241,dfc_core,final and GDS of core_eco_vt_10 (flow report: no slew or capacitance violator; hold -7.03 at the fast corner into an SRAM chip enable),10.07,0,-7.03,,,,

@@ -19,26 +19,37 @@ The routed tile is shown above (tile_signoff_3). The top of this build
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
 tile_signoff_6, rebuilt from an empty build folder at commit fa71d24, with
 the figures of tile_signoff_3, and repeated by tile_signoff_7 and, from an
-empty build folder at commit 5cc5d88, by tile_signoff_11). The top's
+empty build folder at commit 5cc5d88, by tile_signoff_11, and at commit
+2a7abef by tile_signoff_13). The top's
 constraints now derate the SRAM macros' setup and hold times as well as
-their delays (specification, section 9.3; commit 5cc5d88). The top's
-figures below come from the layout built at commit 7b3f10b, whose
+their delays (specification, section 9.3; commit 5cc5d88). With them the
+top was laid out to GDS from an empty build folder and signed off once
+(make_stages_1: core_final_11 and core_signoff_13 at commit ebe4241;
+runs/core_sram_checks_1.rst, sections 13 to 16): sign-off fails on setup
+at SS (-5.29 ps, 15 endpoints into the update port's input registers), on
+hold at FF (-4.20 ps into an SRAM chip enable) and on output hold at FF
+(-7.24 ps, 37 of 295 outputs), and its clocks check stays open
+(port-register skew 156.8 ps at SS, clock slew at TT 280.0 ps); electrical,
+IR drop, DRC, LVS, routing, the SDC checks, the bench and the mutants pass.
+No ECO has run on those findings yet. The rest of this paragraph gives the
+layout built at commit 7b3f10b, whose
 constraints read those setup and hold times at their typical 50 ps at
 every corner, so they do not show the top's setup at SS into the twelve
 macros (22.5 ps more setup time) nor its hold at SS there (22.5 ps more
-hold time). The top has not yet been laid out to GDS and signed off with the
-current constraints: that rebuild (make_signoff_6 and make_signoff_7,
+hold time). The first rebuild with the current constraints (make_signoff_6 and make_signoff_7,
 runs/core_sram_checks_1.rst) routed the top with no violation
 (core_route_6) and passed the first slew-repair round (core_eco_11), and
 stopped when the second round's router was left with 760 violations
 (core_eco2_5; under "Open"). A rebuild from an empty build folder
 (make_stages_1) repeated every stage to the first round's end to the last
 reported digit (tile_signoff_13, core_route_7, core_eco_12), and the second
-round's router again stopped on pins without access point (core_eco2_8). So `make signoff` at the current commit does
-not rebuild the top's GDS, views and sign-off figures given below: it
-builds the top from the current constraints and global-route margins, and
-that build has not yet been carried past the second slew-repair round. The
-tile's results are rebuilt as given (tile_signoff_11, tile_signoff_12). The
+round's router again stopped on pins without access point (core_eco2_8);
+run again as now committed, its third session routed clean
+(core_eco2_10), and the threshold-voltage ECO, final stage, views and
+sign-off followed (core_eco_vt_10, core_final_11, core_signoff_13). So
+`make signoff` at the current commit builds the top whose sign-off is
+given above, not the one of commit 7b3f10b below. The
+tile's results are rebuilt as given (tile_signoff_11 to tile_signoff_13). The
 top of commit 7b3f10b is routed and has its GDS: global routing with repair ends with
 no overflow (the stage repeated core_grt_13), detailed routing with no
 violation in 2 h 9 min (core_route_3), then a slew repair on the routed
@@ -77,9 +88,9 @@ run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | **open** with the current constraints (SRAM setup times derated; not yet laid out to GDS with them: the routed database before the ECO stages reads -30.63 ps at SS, on an SRAM write-data pin, core_sram_checks_2; runs/core_sram_checks_1.rst). With the SRAM setup times at their typical value: +6.2 ps at SS with extracted parasitics, +119.4 ps at TT, +171.7 ps at FF; output setup met (core_signoff_12), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -2.9 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_6) |
-| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | **open** with the current constraints (SRAM hold times derated at SS; not yet laid out to GDS with them: the second slew-repair round left -3.74 ps on an SRAM chip-enable pin in its two-corner session and did not route clean, core_eco2_5; SS hold into the SRAMs +43.30 ps before the ECO stages, core_sram_checks_2). With the SRAM hold times at their typical value: met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_12); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_6) |
-| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_12) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack >= 0 | +18.6 ps, sign-off with extracted parasitics (tile_signoff_6) | **open**: -5.29 ps at SS in func mode, from `upd_in_data[71]` into the update port's input register (15 of 34,164 endpoints, -44.87 ps in all), sign-off of the layout built with the SRAM setup times derated (core_signoff_13; the flow read +10.07 ps after the threshold-voltage ECO, core_eco_vt_10; the routed database before the ECO stages read -30.63 ps on an SRAM write-data pin, core_sram_checks_2). On the layout of commit 7b3f10b, with the SRAM setup times at their typical value: +6.2 ps at SS with extracted parasitics, +119.4 ps at TT, +171.7 ps at FF; output setup met (core_signoff_12), after the threshold-voltage ECO (-69.2 ps before it, core_signoff_4). Flat timing across the hierarchy reads -2.9 ps, on the R1 credit hold path into a tile's clock-gate enable (flat_timing_6) |
+| Hold at FF | slack >= 0 | +5.7 ps (tile_signoff_6) | **open**: -4.20 ps at FF in both modes into `u_stash.u_slot_macro[2].u_macro/ce_in`, and output hold -7.24 ps at FF on 37 of 295 outputs (`fwd_out_data[2]` worst), sign-off of the layout built with the SRAM hold times derated at SS (core_signoff_13; SS hold into the SRAMs +43.30 ps before the ECO stages, core_sram_checks_2). On the layout of commit 7b3f10b, with the SRAM hold times at their typical value: met at SS, TT and FF in both modes, worst +4.0 ps (core_signoff_12); flat timing -2.5 ps at FF, on a path into a tile (flat_timing_6) |
+| APB clock, asynchronous | 5 ns | none in the tile | `crossings` passes on the final netlist (core_signoff_13, core_signoff_12) |
 | Modes | func, shift with full scan | both timed, shift setup +4.59 ns (tile_signoff_3); 8 chains of 163 or 164 flops flushed in simulation (tile_checks_1) | both timed at sign-off (core_signoff_10); 41 chains, 35,660 scan flops, flushed on the final netlist, and its 8 control outputs known after reset (`make scan-flush-core`, `make reset-four-state-core` on core_final_7, core_reports_4) |
 | Port delays | 355 ps links, 445 ps update, 2.5 ns APB | tile budgets 450 to 650 ps | in the SDC; `sdc` passes in `--early` (CI) |
 | Pin edges | links west and east, update and APB south | spine-facing edge, chain north and south | floorplan check passes on the final database (core_final_7, core_reports_4) |
@@ -92,10 +103,10 @@ run's commit and the records are in `runs/`.
 | Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_7, core_reports_4) |
 | SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 5.0% after the ECOs (core_final_10, core_reports_6) |
 | Throughput | <= 600 cycles a sample | 552 cycles, `FIGURE sample_cycles` of the workload run (tile_signoff_3) | |
-| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_6) | `drc` and `lvs` pass (core_signoff_12) |
-| Slew and capacitance limits (sign-off `electrical`) | Liberty's and the SDC's, 0.32 ns slew | met (tile_signoff_6) | met: `electrical` passes (core_signoff_12), after the second slew-repair round (1 pin over at SS after the first, core_signoff_10; 15, 5 and 3 at SS, TT and FF before the repair, core_signoff_9); capacitance met |
-| Clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | met (tile_signoff_6) | **open**: 249.2 ps, 963 of 14,736 flop clock pins over (core_signoff_12) |
-| Port-register skew (sign-off `clocks`) | within 5% of the period (44.45 ps) of the mean, every corner | met (tile_signoff_6) | **open**: 97.6 ps at SS (47 of 456 over), 76.2 ps at TT, 65.4 ps at FF (core_signoff_12) |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (tile_signoff_6) | `drc` and `lvs` pass (core_signoff_13; core_signoff_12 on the layout of commit 7b3f10b) |
+| Slew and capacitance limits (sign-off `electrical`) | Liberty's and the SDC's, 0.32 ns slew | met (tile_signoff_6) | met: `electrical` passes (core_signoff_13, and core_signoff_12 on the layout of commit 7b3f10b), after the second slew-repair round (1 pin over at SS after the first, core_signoff_10; 15, 5 and 3 at SS, TT and FF before the repair, core_signoff_9); capacitance met |
+| Clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | met (tile_signoff_6) | **open**: 280.0 ps, 978 of 14,736 flop clock pins over (core_signoff_13; 249.2 ps and 963 on the layout of commit 7b3f10b, core_signoff_12) |
+| Port-register skew (sign-off `clocks`) | within 5% of the period (44.45 ps) of the mean, every corner | met (tile_signoff_6) | **open**: 156.8 ps at SS (223 of 456 over), 137.2 ps at TT, 127.5 ps at FF (core_signoff_13; 97.6, 76.2 and 65.4 ps on the layout of commit 7b3f10b, core_signoff_12) |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d) |
 
 Commits of the runs named above (from `runs/table.csv`): tile_signoff_6
@@ -112,7 +123,8 @@ margins given on the command line, as committed in b9ff6c3; core_route_5
 at b9ff6c3; tile_signoff_12, core_route_6, core_sram_checks_2, core_eco_11
 and core_eco2_5 (make_signoff_7) at cc4403b; core_eco2_6 at 5737641; core_eco2_7 at a4e7b51;
 tile_signoff_13, core_cts_6, core_grt_21 and core_route_7 (make_stages_1) at 2a7abef; core_eco_12 and
-core_eco2_8 at 5e5112c; core_eco2_9 (scratch) and core_eco_13 at ebe4241; ci_95ed2b3 at 95ed2b3; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
+core_eco2_8 at 5e5112c; core_eco2_9 (scratch), core_eco_13, core_eco2_10, core_eco_vt_10, core_final_11 and
+core_signoff_13 at ebe4241; ci_95ed2b3 at 95ed2b3; ci_fc7139d at fc7139d. tile_synth_1 and core_synth_1 ran on an uncommitted tree, as
 their rows say. Open targets are marked **open** and listed under "Open".
 
 The cell count of the first synthesis was 208,532 (16 x 10,438 in the tiles,
@@ -125,11 +137,12 @@ four (specification, section 11, and the design review).
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top has not been laid out and signed off with the current
-  constraints, which derate the SRAM macros' setup times by 1.45 at every
-  corner and their hold times by 1.45 where SS is timed alone
-  (specification, section 9.3); its row in `signoff/pending` is
-  `sram_checks`. The specification's factor for the FF hold time, 0.72,
+- The top laid out and signed off with the current constraints, which
+  derate the SRAM macros' setup times by 1.45 at every corner and their
+  hold times by 1.45 where SS is timed alone (specification, section
+  9.3), misses setup at SS, hold and output hold at FF, and the clocks
+  check (core_signoff_13, below); its rows in `signoff/pending` are
+  `dfc_core:slack` and `dfc_core:clocks`. The specification's factor for the FF hold time, 0.72,
   is not used: the sign-off's `sdc` check rejects a derate that shortens a
   check (ci_6af7ae4), so the FF hold times stay at their typical 50 ps. On
   the tree-stage database of the rebuild, with placement parasitics, the
@@ -191,7 +204,16 @@ Each miss stands in `signoff/pending` with its figure. In short:
   iteration to 115 after the second (core_eco2_9), so the round, whose
   third session starts so, was run again (`make core-eco2` at commit
   ebe4241, which ran the first round again too: core_eco_13, the same
-  figures); its result (core_eco2_10) had not come in at this commit.
+  figures); its third session routed clean in 6 iterations
+  (core_eco2_10), the threshold-voltage ECO met setup in the flow's
+  reading (+10.07 ps, 504 swaps, core_eco_vt_10), and sign-off of the
+  result (core_signoff_13) fails on setup at SS (-5.29 ps, the update
+  port's input registers), hold at FF (-4.20 ps into the stash macro's
+  chip enable, left by both rounds' hold passes) and output hold at FF
+  (-7.24 ps), with the clocks check open (port-register skew 156.8 ps at
+  SS); its rows in `signoff/pending` are `dfc_core:slack` and
+  `dfc_core:clocks`. The flat timing and the project's own checks on the
+  final databases (`make signoff`'s last two steps) have not run on it.
   The leaf split makes the clock reach the split flops earlier, so the
   worst setup before the threshold-voltage ECO is -93.48 ps, on
   `u_update.skid_data[8]`, against -41.43 ps in core_eco2_5. Because `flow/core/eco.tcl` changed, the next `make
@@ -201,7 +223,7 @@ Each miss stands in `signoff/pending` with its figure. In short:
   stage's hold passes stopped on two scan inputs at -50.3 and -104.2 ps,
   which a one-corner scratch probe of the same database reads as met; the
   difference is not explained (runs/core_sram_checks_1.rst).
-- The top's misses at sign-off (core_signoff_12) are in the clocks check
+- On the layout of commit 7b3f10b, the top's misses at sign-off (core_signoff_12) were in the clocks check
   alone. The slew limit is now met: a second round of the slew repair on
   the first round's result (`make core-eco2`, core_eco2_4,
   runs/core_eco2_2.rst) put a BUFx6f at the driver of each of the 5 nets
