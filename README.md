@@ -13,7 +13,7 @@ the APB registers and twelve SRAM macros.
 ![Routed tile](runs/dfc_tile_final.png)
 
 The routed tile is shown above (tile_signoff_3). The top of this build
-(core_final_10), with the tiles, the SRAM spine and the pins, is in
+(core_final_11, the layout built with the SRAM checks derated), with the tiles, the SRAM spine and the pins, is in
 [runs/dfc_core.png](runs/dfc_core.png).
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS,
