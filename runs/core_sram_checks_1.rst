@@ -512,3 +512,15 @@ on these findings: a further round would add hold delay on the
 ``word_tokens`` branch of that enable and move the port registers' clock
 arrivals toward their mean, which changes the clock tree that the ECO
 stages leave alone.
+
+The run's verdict line: ``SIGNOFF FAIL dfc_core (not signed off): 28
+passed; failed: slack, record; open: clocks; not applicable: frozen,
+antenna, rebuilt`` (50 min 10 s). ``record`` failed on one figure: cell
+area 11,785 um² against the 12,686 um² recorded from the layout of commit
+7b3f10b (within 254); ``runs/signoff.csv`` now holds this run's recorded
+figures (cell area, setup and hold slack, power 180.29 mW, wire length
+1,073,711 um), which no sign-off run has compared yet. Its other figures:
+IR drop 1.95% (13.62 mV), 71,511 placed cells, 770,384 vias, 0 router and
+0 judged DRC violations, mutants 100% (control 90%). The flat timing and
+the project's own checks on the final databases (``make signoff``'s last
+two steps) had not run when this record was written.

@@ -7,19 +7,19 @@ dfc_core,bench_idle_start_ns,7302
 dfc_core,bench_sample_cycles,552
 dfc_core,bench_sustained_end_ns,17519
 dfc_core,bench_sustained_start_ns,10158
-dfc_core,cell_area_um2,12685.9
+dfc_core,cell_area_um2,11785.1
 dfc_core,core_area_um2,140061
 dfc_core,die_area_um2,143327
 dfc_core,excepted_endpoints,340
 dfc_core,exceptions,20
-dfc_core,hold_slack_ns,0.001757
+dfc_core,hold_slack_ns,-0.007239
 dfc_core,max_delays_ns,15.889
 dfc_core,period_ns,0.889
-dfc_core,power_mw,180.573
-dfc_core,setup_slack_ns,0.004925
+dfc_core,power_mw,180.295
+dfc_core,setup_slack_ns,-0.005294
 dfc_core,synth_cells,42998
 dfc_core,timed_endpoints,68924
-dfc_core,wire_length_um,1.09073e+06
+dfc_core,wire_length_um,1.07371e+06
 dfc_tile,bench_cycles,21948
 dfc_tile,bench_half_rate_end_ns,15153
 dfc_tile,bench_half_rate_start_ns,9265

@@ -187,3 +187,4 @@ core_eco_13,2026-12-25,ebe4241,dfc_core,first slew-repair round again (make core
 core_eco2_10,2026-12-25,ebe4241,dfc_core,second slew-repair round as committed (leaf split; wires over new cells off): sessions 1 and 2 stopped on DRT-1231; session 3 routed clean in 6 iterations; after routing setup -106.38 and hold -5.26 (extracted); one net over 320 ps (hold39035/Y 368.64),-106.38,-808.79,-5.26,,0,,
 core_eco_vt_10,2026-12-25,ebe4241,dfc_core,threshold-voltage ECO on core_eco2_10 (504 swaps; 33 refused by the hold guard; SLVT 3.68%),10.07,0,-4.20,,,,
 core_final_11,2026-12-25,ebe4241,dfc_core,final and GDS of core_eco_vt_10 (flow report: no slew or capacitance violator; hold -7.03 at the fast corner into an SRAM chip enable),10.07,0,-7.03,,,,
+core_signoff_13,2026-12-25,ebe4241,dfc_core,sign-off of core_final_11 (make signoff-core alone; 50 min 10 s): SIGNOFF FAIL (28 passed; failed slack and record; clocks open); record: cell area 11785 um2 against 12686 recorded from the layout of commit 7b3f10b (runs/signoff.csv now holds this run's figures),-5.29,-44.87,-7.24,,0,11785.1,71511

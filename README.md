@@ -98,7 +98,7 @@ run's commit and the records are in `runs/`.
 | Starting utilization | 54% top, 58% tile | 57.9% (tile_checks_1) | 53.7% (core_final_7, core_reports_4) |
 | Channels between tiles | at most 12 um | | 6.01 to 10.00 um (core_final_7, core_reports_4) |
 | Layers | tile M1-M5; top M1-M7, a third of M7 reserved, M8-M9 power | routed on M2-M5 (`routing` passes, tile_signoff_6) | M7 blocked over 33.9% of the core (core_final_7, core_reports_4); global route with no overflow (core_grt_13, repeated in core_route_3's chain); detail-routed with no violation (core_route_3), and again after each slew-repair round (core_eco_9, core_eco2_4); `routing` passes (core_signoff_12) |
-| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_6) | 1.87% VDD, 1.38% VSS at the 50 um bumps, against 2% (core_signoff_12); with the tile's, 2.31% VDD and 2.04% VSS against 3% (ir_levels_6) |
+| Static IR drop | 3% in all (1% tile, 2% top) | 0.43% VDD, 0.67% VSS (tile_signoff_6) | 1.95% (13.62 mV) at the 50 um bumps, against 2% (core_signoff_13; 1.87% VDD and 1.38% VSS on the layout of commit 7b3f10b, core_signoff_12); with the tile's, 2.31% VDD and 2.04% VSS against 3% (ir_levels_6) |
 | Standard-cell power ratios at TT | idle <= 15%, half rate <= 60% of full load | | idle 12.6%, half rate 56.9% of the workload's 156.0 mW, SRAMs left out, with the final netlist's own activity (power_loads_4) |
 | Clock gating | >= 92% of flops | 99.7% (tile_checks_1) | 97.0% (core_final_7, core_reports_4) |
 | SLVT share | <= 32% of cells | 12.1% (tile_checks_1) | 5.0% after the ECOs (core_final_10, core_reports_6) |
