@@ -30,8 +30,10 @@ at SS (-5.29 ps, 15 endpoints into the update port's input registers), on
 hold at FF (-4.20 ps into an SRAM chip enable) and on output hold at FF
 (-7.24 ps, 37 of 295 outputs), and its clocks check stays open
 (port-register skew 156.8 ps at SS, clock slew at TT 280.0 ps); electrical,
-IR drop, DRC, LVS, routing, the SDC checks, the bench and the mutants pass.
-No ECO has run on those findings yet. The rest of this paragraph gives the
+IR drop, DRC, LVS, routing, the SDC checks, the bench and the mutants pass,
+and `record` fails on the cell area recorded from the older layout
+(`runs/signoff.csv` now holds this run's figures). No ECO has run on
+those findings yet. The rest of this paragraph gives the
 layout built at commit 7b3f10b, whose
 constraints read those setup and hold times at their typical 50 ps at
 every corner, so they do not show the top's setup at SS into the twelve
