@@ -188,3 +188,4 @@ core_eco2_10,2026-12-25,ebe4241,dfc_core,second slew-repair round as committed (
 core_eco_vt_10,2026-12-25,ebe4241,dfc_core,threshold-voltage ECO on core_eco2_10 (504 swaps; 33 refused by the hold guard; SLVT 3.68%),10.07,0,-4.20,,,,
 core_final_11,2026-12-25,ebe4241,dfc_core,final and GDS of core_eco_vt_10 (flow report: no slew or capacitance violator; hold -7.03 at the fast corner into an SRAM chip enable),10.07,0,-7.03,,,,
 core_signoff_13,2026-12-25,ebe4241,dfc_core,sign-off of core_final_11 (make signoff-core alone; 50 min 10 s): SIGNOFF FAIL (28 passed; failed slack and record; clocks open); record: cell area 11785 um2 against 12686 recorded from the layout of commit 7b3f10b (runs/signoff.csv now holds this run's figures),-5.29,-44.87,-7.24,,0,11785.1,71511
+ci_7ae212e,2026-12-25,7ae212e,both,CI from a clean clone with an empty HOME: passed (18 min 4 s),,,,,,,

@@ -398,8 +398,8 @@ global placement; the floorplan and scan check on the placed tile, and once on
 a deliberately broken database that it must fail; the clock-gating and SLVT
 check on the placed tile and on a broken copy; and `signoff run --early` on
 the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
-run from a clean clone of commit 95ed2b3 with an empty HOME took 20 min 2 s
-on this machine, beside the first ECO round's router (ci_95ed2b3).
+run from a clean clone of commit 7ae212e with an empty HOME took 18 min 4 s
+on this machine (ci_7ae212e).
 
 ## Other targets
 
