@@ -85,7 +85,13 @@ ab555d4 (`runs/rtl_freeze.rst`).
 ## Targets against measured results
 
 The targets of the specification and the figures measured so far are listed
-below. Each figure names the run that made it; `runs/table.csv` gives each
+below. The top's setup, hold, electrical, clock, IR, DRC and LVS figures
+come from the layout built with the SRAM checks derated (core_signoff_13,
+commit ebe4241); figures that name core_final_7, core_final_10,
+core_reports_4, core_reports_6, power_loads_4, ir_levels_6 or
+flat_timing_6 come from the older layouts (commits 72db027 and 7b3f10b),
+since the project's own checks and reports have not yet run on
+core_final_11. Each figure names the run that made it; `runs/table.csv` gives each
 run's commit and the records are in `runs/`.
 
 | Target | Limit | Tile (`dfc_tile`) | Top (`dfc_core`) |
