@@ -131,18 +131,12 @@ the way to the sign-off of both levels.
 View                     Contents                          Target                  Status
 =======================  ================================  ======================  ==============================
 Tile GDS                 layout of the tile                ``make tile-final``     built and signed off
-                                                                                   (tile_signoff_12)
+                                                                                   (tile_signoff_13)
 Tile views               LEF, netlist, SDC, SPEF and       ``make tile-views``     built from the routed tile
                          Liberty at SS, TT and FF
 Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``     built from the routed top of
-                         netlist, SDC, SPEF and Liberty                            commit 7b3f10b (core_final_10),
-                         at SS, TT and FF                                          whose constraints read the SRAM
-                                                                                   setup and hold times typical;
-                                                                                   not yet rebuilt from the
-                                                                                   current constraints (that
-                                                                                   layout stopped in its second
-                                                                                   slew-repair round); sign-off
-                                                                                   state in the README
+                         netlist, SDC, SPEF and Liberty                            commit ebe4241 (core_final_11);
+                         at SS, TT and FF                                          sign-off state in the README
 Power report             standard-cell power at TT for     ``make power-loads``    run on the routed top of
                          full load, idle and half rate                             commit 72db027 (power_loads_4)
 =======================  ================================  ======================  ==============================

@@ -335,8 +335,11 @@ follows them.
   therefore does not drain regardless of the lanes. It drains because the
   upstream partner keeps at most 16 samples in flight (Polegate-DFC Integration
   Notes, section 2.2): it sends the first flit of sample n+16 only after it has
-  received the last ``grad_out`` flit of sample n, which leaves the core after
-  sample n's stash slot, the one that sample n+16 takes, has been freed.
+  received the last ``grad_out`` flit of sample n. With pushing disabled that
+  flit leaves after sample n's stash slot, the one that sample n+16 takes, has
+  been freed. With pushing enabled the slot is freed when the push has sent the
+  sample's activation beats, after that flit, so the first flit of sample n+16
+  can wait in the receive buffer for the push (section 2.3).
 * A started wave does wait for credits through the hold, though never for input
   or queue room. This cannot deadlock because the receive buffers drain
   independently of the waves.
