@@ -322,14 +322,17 @@ $(CORE_RESULTS)/5_2_route_eco2.odb: $(CORE_RESULTS)/5_2_route_eco.odb $(CORE_STA
 # guard; swaps on any path that then misses hold are taken back. The
 # stage's own extraction read sign-off's figures exactly before
 # (core_eco_1, runs/core_eco_vt_1.rst), so the hold guard is small. Paths
-# from input ports read worse at sign-off, which sets each corner's input
-# delays from that corner's own mean arrival at the port registers: after
-# core_eco_vt_3 the flow read +5.07 ps and sign-off -0.08 ps on
-# upd_in_addr[11] into u_update.beat_addr[11] (core_signoff_5, the slack
-# and electrical checks alone), so the setup target leaves 10 ps.
+# from input ports and to output ports are judged as sign-off reads them,
+# with each corner's port budgets taken from that corner's own mean clock
+# arrival (port_offsets.tcl). The stage then also gives the paths under
+# the hold guard slower versions of their cells where setup allows, which
+# took the link transmitters' output hold and SRAM slot 2's chip enable
+# from -7.71 ps to +2.01 ps as the stage reads them (core_eco_vt_11).
+# The setup target leaves 10 ps for what the fill and final stages change.
 CORE_VT_HOLD_GUARD   := 5
 CORE_VT_SETUP_TARGET := 10
-CORE_VT_INPUTS = $(CORE_FLOW)/eco_vt.tcl $(CORE_FLOW)/eco_vt_apply.tcl $(CORE_SETTINGS)
+CORE_VT_INPUTS = $(CORE_FLOW)/eco_vt.tcl $(CORE_FLOW)/eco_vt_apply.tcl $(CORE_FLOW)/port_offsets.tcl \
+                 $(CORE_SETTINGS)
 CORE_VT_VARS   = NUM_CORES=$(CORE_CORES) \
                  ECO_IN=5_2_route_eco2.odb \
                  ECO_OUT=5_2_route_vt.odb \

@@ -25,6 +25,13 @@
 #
 # Then each driver of a net whose load pins are over the slew limit at the
 # slow corner is swapped the same way, under the same guard.
+#
+# Last, each path under the hold target gets slower versions of its cells,
+# nearest the endpoint first, while the setup slack on the cell's pins
+# stays at or above the setup target (the hold pass below).
+#
+# Paths from input ports and to output ports are judged as the sign-off
+# command reads them (port_offsets.tcl gives the reason).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_1_grt.sdc
@@ -57,6 +64,51 @@ proc eco_slack {tag} {
   report_check_types -max_slew -max_capacitance -violators
 }
 eco_slack "before swaps"
+
+# ----------------------------------------------------------------------------
+# Port paths as sign-off reads them
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] port_offsets.tcl]
+lassign $::env(CORNERS) ::slow_corner ::fast_corner
+set ::offsets [port_offsets clk $::env(RESULTS_DIR)/5_1_grt.sdc]
+set ::widen 0.0
+dict for {corner offset} $::offsets {
+  set ::widen [expr {max($::widen, abs($offset))}]
+}
+
+# Path ends of a side ('max' setup, 'min' hold) under a slack in ps, as
+# sign-off reads them
+proc ends_under {side limit} {
+  set found {}
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000 \
+                 -endpoint_path_count 1 -slack_max [expr {$limit + $::widen}]] {
+    if {[signoff_slack $end $side clk $::offsets $::slow_corner $::fast_corner] < $limit} {
+      lappend found $end
+    }
+  }
+  return $found
+}
+
+proc worst_signoff {tag} {
+  foreach side {max min} {
+    set worst ""
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000 \
+                   -endpoint_path_count 1 -slack_max [expr {50.0 + $::widen}]] {
+      set slack [signoff_slack $end $side clk $::offsets $::slow_corner $::fast_corner]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set where [get_full_name [$end pin]]
+      }
+    }
+    if {$worst eq ""} {
+      puts "ECO $tag, port paths as sign-off reads them: no $side path under 50 ps"
+    } else {
+      puts [format "ECO %s, port paths as sign-off reads them: worst %s slack %.2f ps at %s" $tag $side $worst $where]
+    }
+  }
+}
+worst_signoff "before swaps"
 
 # ----------------------------------------------------------------------------
 # Swaps
@@ -173,8 +225,7 @@ proc path_instances {ends} {
 
 set round 0
 while {$round < 10} {
-  set ends [sta::find_timing_paths -path_delay max -group_path_count 10000 \
-              -endpoint_path_count 1 -slack_max $setup_target]
+  set ends [ends_under max $setup_target]
   puts "ECO round $round: [llength $ends] endpoints under the setup target of $setup_target ps"
   if {[llength $ends] == 0} {
     break
@@ -235,8 +286,7 @@ dict for {name inst} $slew_drivers {
 # hold are taken back.
 set reverted 0
 for {set pass 0} {$pass < 5} {incr pass} {
-  set ends [sta::find_timing_paths -path_delay min -group_path_count 10000 \
-              -endpoint_path_count 1 -slack_max 0.0]
+  set ends [ends_under min 0.0]
   if {[llength $ends] == 0} {
     break
   }
@@ -257,6 +307,105 @@ for {set pass 0} {$pass < 5} {incr pass} {
     break
   }
 }
+
+# Hold: slower versions of the cells on each path under the hold target,
+# nearest the endpoint first, each kept only where the worst setup slack
+# on its pins stays at or above the setup target and the endpoint's hold
+# slack rises; a path stops once it meets the target. Cells swapped faster
+# above are left alone. The link transmitters' output registers missed the
+# output hold budget by up to 7.24 ps at FF (core_signoff_13, fwd_out_data[2])
+# with 430 ps of setup to spare, and SRAM slot 2's chip enable by 4.20 ps
+# with 103.6 ps to spare; a scratch probe of those swaps on the signed-off
+# database read +2.73 ps and +7.58 ps.
+proc slower_masters {master} {
+  if {![regexp {^(.*)_(SL|L)$} $master -> base vt]} {
+    return {}
+  }
+  set names [expr {$vt eq "SL" ? [list ${base}_L ${base}_R] : [list ${base}_R]}]
+  set found {}
+  foreach name $names {
+    set cell [get_lib_cells -quiet */$name]
+    if {$cell ne ""} {
+      lappend found [lindex $cell 0]
+    }
+  }
+  return $found
+}
+
+proc inst_setup {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && [string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc end_hold {pin} {
+  set ends [sta::find_timing_paths -path_delay min -to [list $pin] -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 1e30
+  }
+  return [signoff_slack [lindex $ends 0] min clk $::offsets $::slow_corner $::fast_corner]
+}
+
+set hold_target $hold_guard
+set hold_swaps 0
+set hold_left 0
+set ends [ends_under min $hold_target]
+puts "ECO: [llength $ends] endpoints under the hold target of $hold_target ps"
+# The paths are read whole before the first swap, as above.
+set work {}
+foreach end $ends {
+  set insts {}
+  foreach pin [[$end path] pins] {
+    set inst [$pin instance]
+    if {$inst ne "" && $inst ne "NULL" && $inst ne [sta::top_instance]} {
+      lappend insts $inst
+    }
+  }
+  set first [lindex [[$end path] pins] 0]
+  if {$first eq [$end pin]} {
+    set insts [lreverse $insts]
+  }
+  lappend work [list [$end pin] [lreverse $insts]]
+}
+foreach item $work {
+  lassign $item end_pin insts
+  set slack [end_hold $end_pin]
+  set seen [dict create]
+  foreach inst $insts {
+    if {$slack >= $hold_target} {
+      break
+    }
+    set name [get_full_name $inst]
+    if {[dict exists $seen $name] || [dict exists $::original $name] || ![swappable $inst]} {
+      continue
+    }
+    dict set seen $name 1
+    set master [get_property $inst ref_name]
+    foreach cell [slower_masters $master] {
+      replace_cell $inst $cell
+      set after [end_hold $end_pin]
+      if {$after > $slack && [inst_setup $inst] >= $setup_target} {
+        puts $swap_log [format "%s\t%s\t%s\thold\t%.2f\t%.2f" $name $master [get_name $cell] $slack $after]
+        dict set ::original $name $master
+        dict set ::instance $name $inst
+        set slack $after
+        incr hold_swaps
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    }
+  }
+  if {$slack < $hold_target} {
+    incr hold_left
+    puts [format "ECO: %s stays at %.2f ps of hold after the slower swaps" [get_full_name $end_pin] $slack]
+  }
+}
+puts "ECO: $hold_swaps slower swaps for hold, $hold_left endpoints left under $hold_target ps"
 close $swap_log
 # The timer's incremental figures after these swaps were seen to be wrong
 # (core_eco_vt_2: -1,728.5 ps in the session, -19.6 ps on the same database
@@ -264,6 +413,7 @@ close $swap_log
 sta::delays_invalid
 puts "ECO: [dict size $::original] cells swapped, $reverted swaps taken back, $::refused refused by the hold guard"
 eco_slack "after swaps"
+worst_signoff "after swaps"
 
 set sl 0
 set all 0
