@@ -135,10 +135,10 @@ Tile GDS                 layout of the tile                ``make tile-final``  
 Tile views               LEF, netlist, SDC, SPEF and       ``make tile-views``     built from the routed tile
                          Liberty at SS, TT and FF
 Core GDS and views       GDS with the tile merged, LEF,    ``make core-views``     built from the routed top of
-                         netlist, SDC, SPEF and Liberty                            commit ebe4241 (core_final_11);
+                         netlist, SDC, SPEF and Liberty                            commit 2e52448 (core_final_12);
                          at SS, TT and FF                                          sign-off state in the README
 Power report             standard-cell power at TT for     ``make power-loads``    run on the routed top of
-                         full load, idle and half rate                             commit 72db027 (power_loads_4)
+                         full load, idle and half rate                             commit 2e52448 (power_loads_5)
 =======================  ================================  ======================  ==============================
 
 The tile's views are in ``build/dfc_tile/views`` and the core's in

@@ -676,9 +676,9 @@ of those straps over the rail and copies its via stack there, right after the
 grid is built (``flow/core/post_pdn.tcl``, ``flow/core/halo_vias.tcl``; 51 VDD
 and 40 VSS straps on the routed top of core_eco_2). The ECO script for the
 routed top calls the same procedure on databases floorplanned before that.
-The final top of this build (core_final_6) has them; its static drop at
-sign-off is 1.87% on VDD and 1.38% on VSS (core_signoff_8), against 3.27% and
-2.33% on the earlier top without them (core_signoff_2).
+The final top of this build (core_final_12) has them; its static drop at
+sign-off is 1.95% on VDD and 1.37% on VSS (core_signoff_14), against 3.27% and
+2.33% on an earlier top without them (core_signoff_2).
 
 9 Clocking
 ==========
@@ -699,7 +699,9 @@ to one latency target.
   insertion delay, as its Liberty model gives it, so the tile registers are
   balanced with the top registers.
 * The registers on port paths sit on balanced branches within 30 ps of the mean
-  arrival of their clock, so the port budgets hold as stated.
+  arrival of their clock, so the port budgets hold as stated. The top of this
+  build does not meet this: its port registers spread 156.8 ps from the mean at
+  SS (core_signoff_14), an open item.
 
 Some leaves behind the gates reach flops up to 140 um apart (the link queue's
 entries) or cross the spine around a macro, and the wire alone gives their flops
@@ -708,12 +710,13 @@ BUFx24. The tree stage therefore moves the flops of every leaf that spans more
 than 45 um behind a BUFx12f for each group of at most 30 um on a side, before
 the port budgets and the repair read the tree's arrivals
 (``flow/core/post_cts.tcl``, ``flow/core/clock_split.tcl``). The ECO script
-for the routed top does the same for the flops whose slew still exceeds 50 ps
-at SS (296 buffers for 1,675 flops in core_eco_4, on a tree without the tree
-stage's split). The final top of this build (core_final_6) has the tree
-stage's split and none of that ECO's buffers; at sign-off 966 of its 14,736
-flop clock pins still exceed 60 ps at TT, up to 257.9 ps (core_signoff_8),
-against 1,349 and 395.3 ps on the earlier top (core_signoff_2).
+for the routed top can do the same for the flops whose clock slew exceeds a
+given limit at SS; its second slew-repair round does so above 300 ps (9 flops
+of one leaf behind one buffer in core_eco2_10). The final top of this build
+(core_final_12) has the tree stage's split and that round's buffer; at
+sign-off 978 of its 14,736 flop clock pins still exceed 60 ps at TT, up to
+280.0 ps (core_signoff_14), against 1,349 and 395.3 ps on an earlier top
+without the split (core_signoff_2).
 
 The ``pclk`` tree is small and serves only the APB slave and its synchronizers.
 
@@ -733,7 +736,7 @@ the paths into those registers then get hold buffers. On the routed top the
 two gates still missed by 27.7 and 22.9 ps at SS (core_signoff_4); the
 threshold-voltage ECO of the routed top (section 9.4) makes them SLVT gates,
 whose setup time is shorter, and sign-off then reads them as met
-(core_signoff_8).
+(core_signoff_14).
 
 Hold misses between the gated branches of the tree are many at the top,
 because the scan chains join neighbouring flops of different gates. After
@@ -815,7 +818,7 @@ FF the clock-to-output is taken as 218 x 0.72 = 157 ps.
 9.4 Threshold-voltage ECO
 -------------------------
 
-The routed top of this build missed setup by up to 69.2 ps at SS on 260
+The routed top of an earlier build missed setup by up to 69.2 ps at SS on 260
 endpoints (core_signoff_4): the update engine's assembly registers into the
 SRAM write data through hold buffers and buffer chains, the collector's push
 data, the reset pipe into counters and clock-gate enables, and the push
@@ -831,18 +834,24 @@ differ only in their implant layers, so the ECO on the routed database
 * a swap stands only where the worst hold slack on the cell's pins stays at
   or above 5 ps, or does not fall; swaps on any path that then misses hold
   are taken back;
-* the drivers of nets over the slew limit are swapped under the same guard.
+* the drivers of nets over the slew limit are swapped under the same guard;
+* last, each path under the 5 ps hold guard gets slower versions of its
+  cells, nearest the endpoint first, each kept where the setup slack on the
+  cell's pins stays at or above the setup target.
 
-The target leaves 10 ps because sign-off sets each corner's input delays
-from that corner's own mean arrival at the port registers, and read an
-input-port path 5.2 ps worse than the ECO's two-corner session
-(core_signoff_5). The decisions are made in a session that extracts the
-routed database, and the swaps are then made on the database as the router
-wrote it (``flow/core/eco_vt_apply.tcl``), since the extraction reorders the
-wires (core_signoff_7). On this build the ECO swapped 1,755 cells, 79 of
-them clock gates, and took the SLVT share from 2.9% to 5.1%; sign-off then
-read setup +4.9 ps at SS and hold +1.8 ps at FF, and 15 slew misses at SS
-instead of 110 (core_eco_vt_5, core_signoff_8).
+Sign-off takes each corner's port budgets from the register nearest that
+corner's own mean clock arrival; the ECO's session loads both corners, and
+its constraints name one register for both. The ECO measures the distance
+between the two registers at each corner and judges paths from input ports
+and to output ports by the slack that sign-off reads
+(``flow/core/port_offsets.tcl``; 14.06 ps at SS and 13.34 ps at FF on this
+build). The decisions are made in a session that extracts the routed
+database, and the swaps are then made on the database as the router wrote
+it (``flow/core/eco_vt_apply.tcl``), since the extraction reorders the wires
+(core_signoff_7). On this build the ECO swapped 851 cells, 170 of them to
+slower versions for hold, and the SLVT share is 3.9%; sign-off then read
+setup +8.38 ps at SS and hold +3.55 ps and output hold +2.48 ps at FF
+(core_eco_vt_11, core_signoff_14).
 
 10 Power and test
 =================

@@ -524,3 +524,96 @@ IR drop 1.95% (13.62 mV), 71,511 placed cells, 770,384 vias, 0 router and
 0 judged DRC violations, mutants 100% (control 90%). The flat timing and
 the project's own checks on the final databases (``make signoff``'s last
 two steps) had not run when this record was written.
+
+17 Port paths as sign-off reads them, and hold by slower swaps (core_eco_vt_11 to core_signoff_14)
+==================================================================================================
+
+A scratch probe of core_signoff_13's database, loaded one corner a session
+as sign-off loads it, with sign-off's parasitics and constraints, repeated
+its figures (-5.29 ps setup at SS, -7.24 ps output hold and -4.20 ps hold
+at FF) and showed the causes:
+
+- ``upd_in_data[71]`` reaches ``u_update.beat_data[71]`` through an
+  HB4xp67 (147.1 ps at SS) and two BUFx2 hold buffers, with +75.5 ps of
+  hold at FF. The flow reads the path at +10.07 ps, just over the
+  threshold-voltage stage's 10 ps target, so the stage left it alone.
+  The constraints take each port budget from one register's clock
+  arrival (``at_mean_arrival``). Sign-off times each corner alone and
+  takes the register nearest that corner's mean; the flow's two-corner
+  session takes one register for both corners. The stage's own
+  measurement (``flow/core/port_offsets.tcl``, logs/5_2_vt.log) puts
+  sign-off's reference 14.06 ps after the flow's at the slow corner and
+  13.34 ps after it at the fast corner.
+- ``fwd_out_data[2]`` leaves ``u_fwd_tx.link_data[2]`` (SDFHx1, LVT)
+  through an INVx1 and a BUFx2 (LVT) with 430 ps of output setup to
+  spare; SRAM slot 2's ``ce_in`` is driven by a BUFx3 (LVT) behind three
+  RVT gates from ``u_update.word_tokens[0]`` (SDFHx1, LVT), with 103.6 ps
+  of setup to spare. The probe swapped the two flops and the two buffers
+  to RVT: +2.73 ps and +7.58 ps of hold.
+
+The stage now selects endpoints by their slack as sign-off reads it (the
+offset subtracted from a setup path that starts at an input port, added to
+one that ends at an output port, and the other way round for hold), and a
+last pass gives each path under the 5 ps hold guard slower versions of its
+cells, endpoint first, each kept where the setup slack on the cell's pins
+stays at or above the 10 ps target (commit 2e52448).
+
+``make core-vt`` (core_eco_vt_11, 4 min, on core_eco2_10's database):
+115 endpoints under the setup target in the first round, 851 swaps in all
+(37 refused by the hold guard, none taken back), 170 of them slower swaps
+for hold on 132 endpoints under 5 ps, 32 of which stayed between +2.0 and
++4.9 ps. The session reads setup +9.69 ps and hold +2.01 ps with port paths
+as sign-off reads them; SLVT 3.93% of the core's cells.
+
+``make core-final`` (8 min, core_final_12) and ``make core-views``, then
+``make signoff-core`` beside the project's own checks below (core_signoff_14, 44 min 44 s): ``slack`` passes on
+every item, and fails only on its pending row, which nothing under it
+fails any more (the row is removed)::
+
+    setup/func/SS         +8.382 ps  upd_in_valid to u_update.u_beat_gate.u_icg/ENA
+    setup/func/TT       +117.59 ps   (FF +173.48 ps)
+    output_setup/func/SS +12.031 ps  u_update.upd_out_data[16] to upd_out_data[16]
+    hold/func/SS          +6.6 ps    u_stash.u_slot_macro[0].u_macro/rd_out[40]
+                                     to u_update.assembly_high[40]
+    hold/func/FF          +3.545 ps  u_tile_9/chain_out_data[4] to u_tile_12/chain_in_data[4]
+    output_hold/func/FF   +2.475 ps  u_fwd_tx.link_data[2] to fwd_out_data[2]
+    (shift mode alike for hold; shift setup +4.50 ns)
+
+``record`` passes (setup and hold slack within 17.8 ps of the recorded
+-5.29 and -7.24 ps; ``runs/signoff.csv`` now holds +8.382 and +2.475 ps);
+cell area 11,785 um² (a swap keeps the footprint), 71,511 cells, power
+180.30 mW, IR drop 1.95% (13.6 mV), ``drc``, ``lvs``, ``electrical``,
+``mutants`` and ``gatesim`` pass. ``clocks`` stays open with
+core_signoff_13's figures: port-register skew 156.8 ps at SS (223 of 456
+over), 137.2 ps at TT, 127.4 ps at FF; clock slew at TT 280.0 ps (978 of
+14,736 pins). Verdict: ``SIGNOFF FAIL dfc_core (not signed off): 29
+passed; failed: slack; open: clocks``.
+
+The project's own checks and reports on core_final_12 (``make signoff``'s
+last two steps, run by hand with ``-j 4``, the checks beside the sign-off run and the reports after it; core_reports_7): floorplan
+and scan check 234 of 234, outline 414.720 x 345.600 um (1.2000), 20
+channels of 6.01 to 10.00 um; SLVT 3.9% and clock gating 97.0%; scan
+flush 41 chains, 35,660 of 35,660 flops; reset four-state 8 control
+outputs known; each fault run fails as it must. Power at TT (power_loads_5):
+standard cells 155.752 mW for the workload, idle 12.6%, half rate 56.9%.
+IR drop of both levels (ir_levels_7): 2.378% VDD and 2.039% VSS against 3%.
+Clock report (clock_report_5): top registers 487.5 to 861.6 ps at SS (mean
+616.7 ps), the tiles' registers 40.7 ps before the top's on average.
+
+Flat timing across the hierarchy (flat_timing_7) fails:
+
+- hold -6.5 ps at FF in both modes (-99.0 ps in all), every miss on a
+  path into a tile: ``u_weight_path.group[3].weight[85]`` into
+  ``u_tile_13/input_weight[21]``, ``scan_in[14]`` into ``u_tile_0``
+  (-6.4 ps), and the chain from ``u_tile_9`` into ``u_tile_12`` (-6.0 ps),
+  which is a wire between the two tiles with no cell of the top on it.
+  Sign-off, through the tile's timing view, reads the last at +3.55 ps.
+  The margin belongs at the tile's inputs, and the tile's layout is left
+  as it is in this round;
+- setup -13.7 ps at SS in func mode (-34.5 ps, 5 endpoints), on the update
+  port's outputs from ``upd_out_data[16]``, which sign-off reads at
+  +12.03 ps. The flat session's constraints take the port budgets from the
+  mean arrival over the top's and the tiles' registers together, and the
+  tiles' registers are clocked 40.7 ps earlier on average, so its port
+  paths are not those of sign-off; this was not traced further. The
+  credit hold path of review finding R1 reads +26.9 ps.

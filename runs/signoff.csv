@@ -12,11 +12,11 @@ dfc_core,core_area_um2,140061
 dfc_core,die_area_um2,143327
 dfc_core,excepted_endpoints,340
 dfc_core,exceptions,20
-dfc_core,hold_slack_ns,-0.007239
+dfc_core,hold_slack_ns,0.002475
 dfc_core,max_delays_ns,15.889
 dfc_core,period_ns,0.889
 dfc_core,power_mw,180.295
-dfc_core,setup_slack_ns,-0.005294
+dfc_core,setup_slack_ns,0.008382
 dfc_core,synth_cells,42998
 dfc_core,timed_endpoints,68924
 dfc_core,wire_length_um,1.07371e+06

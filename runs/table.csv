@@ -189,3 +189,11 @@ core_eco_vt_10,2026-12-25,ebe4241,dfc_core,threshold-voltage ECO on core_eco2_10
 core_final_11,2026-12-25,ebe4241,dfc_core,final and GDS of core_eco_vt_10 (flow report: no slew or capacitance violator; hold -7.03 at the fast corner into an SRAM chip enable),10.07,0,-7.03,,,,
 core_signoff_13,2026-12-25,ebe4241,dfc_core,sign-off of core_final_11 (make signoff-core alone; 50 min 10 s): SIGNOFF FAIL (28 passed; failed slack and record; clocks open); record: cell area 11785 um2 against 12686 recorded from the layout of commit 7b3f10b (runs/signoff.csv now holds this run's figures),-5.29,-44.87,-7.24,,0,11785.1,71511
 ci_7ae212e,2026-12-25,7ae212e,both,CI from a clean clone with an empty HOME: passed (18 min 4 s),,,,,,,
+core_eco_vt_11,2026-12-25,2e52448,dfc_core,threshold-voltage ECO on core_eco2_10 with port paths judged as sign-off reads them and a hold pass of slower swaps (851 swaps; 170 slower; 37 refused; SLVT 3.93%); slacks as the stage reads sign-off's port budgets,9.69,0,2.01,,,,
+core_final_12,2026-12-25,2e52448,dfc_core,final and GDS of core_eco_vt_11 (flow report with the flow's port budgets: setup -3.34 on one output port and hold -1.49 on one endpoint; no slew or capacitance violator),-3.34,-3.34,-1.49,,,,
+core_signoff_14,2026-12-25,2e52448,dfc_core,sign-off of core_final_12 (make signoff-core beside the own checks; 44 min 44 s): SIGNOFF FAIL (29 passed; slack failed only on its pending row; clocks open); setup +8.382 at SS; hold +3.545 and output hold +2.475 at FF,8.38,0,2.48,,0,11785.1,71511
+core_reports_7,2026-12-25,2e52448,both,own checks on the final databases (floorplan 234 of 234; SLVT 3.9%; gating 97.0%; scan flush 41 chains; reset four-state; each fault run fails as it must),,,,,,,
+power_loads_5,2026-12-25,2e52448,dfc_core,standard-cell power of three loads at TT on core_final_12 (workload 155.752 mW; idle 12.6% and half rate 56.9%),,,,,,,
+ir_levels_7,2026-12-25,2e52448,both,IR drop of both levels added on core_signoff_14: 2.378% VDD and 2.039% VSS against 3%,,,,,,,
+clock_report_5,2026-12-25,2e52448,dfc_core,clock insertion and spread on core_signoff_14 (top registers 487.5 to 861.6 ps at SS; tile registers 40.7 ps before the top's),,,,,,,
+flat_timing_7,2026-12-25,2e52448,both,flat timing on core_final_12: setup -13.7 at SS on update output ports (sign-off +12.03) and hold -6.5 at FF into tiles (missed),-13.7,-34.5,-6.5,,,,
