@@ -617,3 +617,20 @@ Flat timing across the hierarchy (flat_timing_7) fails:
   tiles' registers are clocked 40.7 ps earlier on average, so its port
   paths are not those of sign-off; this was not traced further. The
   credit hold path of review finding R1 reads +26.9 ps.
+
+The sign-off command run again with the slack check's pending row removed
+(core_signoff_15, ``make signoff-core``, 45 min 31 s, beside a CI run; the
+working tree was that of commit 8a710ed with the pending row and the
+recorded figures changed, before that commit's README and document
+changes): every figure as in core_signoff_14, and the verdict
+``SIGNOFF OPEN dfc_core (not signed off): 30 passed; open: clocks; not
+applicable: frozen, antenna, rebuilt``.
+
+After that run, the threshold-voltage stage's two slack readers and two
+cell lookups were merged into shared procedures, with no change of
+logic. ``make core-vt`` and ``make core-final`` then ran again (core_eco_vt_12,
+core_final_13): the same 851 swaps line for line, the same figures in the
+stage's log, and a final DEF and netlist identical byte for byte to
+core_final_12's; the GDS differs only in its records' date stamps (1,398
+bytes, the file's size unchanged). The sign-off figures above therefore
+stand for the committed stage.

@@ -119,17 +119,34 @@ set setup_target $::env(ECO_SETUP_TARGET)
 set swap_log [open $::env(REPORTS_DIR)/${stage}_swaps.txt w]
 puts $swap_log "# instance\tfrom\tto\treason\thold before\thold after"
 
-# Worst hold slack over an instance's pins, in ps; a pin without a hold
-# path reads as a large number.
-proc inst_hold {inst} {
+# Worst slack over an instance's pins in ps, by the pin property given
+# (slack_min for hold, slack_max for setup); a pin without such a path
+# reads as a large number.
+proc inst_slack {inst property} {
   set worst 1e30
   foreach pin [get_pins -of_objects $inst] {
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin $property]
     if {$slack ne "" && [string is double -strict $slack] && $slack < $worst} {
       set worst $slack
     }
   }
   return $worst
+}
+
+proc inst_hold {inst} {
+  return [inst_slack $inst slack_min]
+}
+
+# The library cells of the given names that exist, in that order
+proc lib_cells_named {names} {
+  set found {}
+  foreach name $names {
+    set cell [get_lib_cells -quiet */$name]
+    if {$cell ne ""} {
+      lappend found [lindex $cell 0]
+    }
+  }
+  return $found
 }
 
 # Faster versions of a master, the fastest first
@@ -141,14 +158,7 @@ proc faster_masters {master} {
   if {$vt eq "R"} {
     lappend names ${base}_L
   }
-  set found {}
-  foreach name $names {
-    set cell [get_lib_cells -quiet */$name]
-    if {$cell ne ""} {
-      lappend found [lindex $cell 0]
-    }
-  }
-  return $found
+  return [lib_cells_named $names]
 }
 
 # Cells that take part in the clock network or are not standard cells. A
@@ -322,25 +332,7 @@ proc slower_masters {master} {
     return {}
   }
   set names [expr {$vt eq "SL" ? [list ${base}_L ${base}_R] : [list ${base}_R]}]
-  set found {}
-  foreach name $names {
-    set cell [get_lib_cells -quiet */$name]
-    if {$cell ne ""} {
-      lappend found [lindex $cell 0]
-    }
-  }
-  return $found
-}
-
-proc inst_setup {inst} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects $inst] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && [string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
+  return [lib_cells_named $names]
 }
 
 proc end_hold {pin} {
@@ -389,7 +381,7 @@ foreach item $work {
     foreach cell [slower_masters $master] {
       replace_cell $inst $cell
       set after [end_hold $end_pin]
-      if {$after > $slack && [inst_setup $inst] >= $setup_target} {
+      if {$after > $slack && [inst_slack $inst slack_max] >= $setup_target} {
         puts $swap_log [format "%s\t%s\t%s\thold\t%.2f\t%.2f" $name $master [get_name $cell] $slack $after]
         dict set ::original $name $master
         dict set ::instance $name $inst

@@ -32,7 +32,9 @@ modes: setup +8.38 ps at SS, +117.6 ps at TT and +173.5 ps at FF, output
 setup +12.03 ps at SS, hold +3.55 ps and output hold +2.48 ps at FF, and
 hold +6.6 ps at SS with the SRAM hold times derated. Electrical limits,
 IR drop, DRC, LVS, routing, the SDC checks, the bench, coverage, the
-mutants, gate-level simulation and the record pass. The `clocks` check
+mutants, gate-level simulation and the record pass. Run again with the slack
+check's pending row removed, the command ends SIGNOFF OPEN, 30 checks
+passed and `clocks` open (core_signoff_15, runs/core_sram_checks_1.rst, section 17). The `clocks` check
 is open, with its row in `signoff/pending`: port-register skew 156.8 ps at
 SS against 44.45 ps, and clock slew at TT up to 280.0 ps against 60 ps,
 both of which need a change to the clock tree. The project's flat timing
@@ -80,7 +82,8 @@ ec3d665; tile_checks_1 at ae35d60; ci_fc7139d at fc7139d; tile_signoff_6
 at fa71d24; tile_signoff_11 at 5cc5d88; tile_signoff_13 and core_route_7
 (make_stages_1) at 2a7abef; core_eco_13 and core_eco2_10 at ebe4241;
 core_eco_vt_11, core_final_12, core_signoff_14, core_reports_7,
-power_loads_5, ir_levels_7, clock_report_5 and flat_timing_7 at 2e52448.
+power_loads_5, ir_levels_7, clock_report_5 and flat_timing_7 at 2e52448;
+core_signoff_15 and ci_8a710ed at 8a710ed.
 tile_synth_1 and core_synth_1 (below) ran on an uncommitted tree, as their
 rows say. Open targets are marked **open** and listed under "Open".
 
@@ -219,7 +222,8 @@ a deliberately broken database that it must fail; the clock-gating and SLVT
 check on the placed tile and on a broken copy; and `signoff run --early` on
 the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
 run from a clean clone of commit 7ae212e with an empty HOME took 18 min 4 s
-on this machine (ci_7ae212e).
+on this machine (ci_7ae212e); from a clean clone of commit 8a710ed, beside
+a sign-off run, 17 min 45 s (ci_8a710ed).
 
 ## Other targets
 
