@@ -199,5 +199,5 @@ clock_report_5,2026-12-25,2e52448,dfc_core,clock insertion and spread on core_si
 flat_timing_7,2026-12-25,2e52448,both,flat timing on core_final_12: setup -13.7 at SS on update output ports (sign-off +12.03) and hold -6.5 at FF into tiles (missed),-13.7,-34.5,-6.5,,,,
 core_signoff_15,2026-12-25,8a710ed,dfc_core,sign-off of core_final_12 with the slack pending row removed (make signoff-core; started on the working tree that became 8a710ed before its README and document changes; 45 min 31 s beside CI): SIGNOFF OPEN (30 passed; clocks open),8.38,0,2.48,,0,11785.1,71511
 ci_8a710ed,2026-12-25,8a710ed,both,CI from a clean clone with an empty HOME: passed (17 min 45 s; beside core_signoff_15),,,,,,,
-core_eco_vt_12,2026-12-25,uncommitted,dfc_core,threshold-voltage ECO again after its procedures were merged (the tree committed next as the row's successor commit): the same 851 swaps as core_eco_vt_11,9.69,0,2.01,,,,
-core_final_13,2026-12-25,uncommitted,dfc_core,final of core_eco_vt_12: DEF and netlist identical to core_final_12; GDS differs only in date stamps,-3.34,-3.34,-1.49,,,,
+core_eco_vt_12,2026-12-25,631d5f5,dfc_core,threshold-voltage ECO again after its procedures were merged (run on the flow files committed in 631d5f5): the same 851 swaps as core_eco_vt_11,9.69,0,2.01,,,,
+core_final_13,2026-12-25,631d5f5,dfc_core,final of core_eco_vt_12: DEF and netlist identical to core_final_12; GDS differs only in date stamps,-3.34,-3.34,-1.49,,,,
