@@ -142,7 +142,11 @@ Each miss stands in `signoff/pending` with its figure. In short:
   distance between the flow's reference register and the one sign-off
   takes at each corner (`flow/core/port_offsets.tcl`); it corrects only
   paths of `clk`, and judges setup at the slow corner and hold at the fast
-  one. Its hold guard and its hold pass read the session's incremental
+  one. The guards on each swap read the cell's own pins uncorrected, so a
+  cell on an input-port path is guarded by a setup slack 14 ps better than
+  sign-off's; whether any of the hold pass's 170 swaps in core_eco_vt_11
+  sits on such a path was not checked, and sign-off reads setup met. Its
+  hold guard and its hold pass read the session's incremental
   timing after each swap, which was seen wrong for setup in the same
   session (runs/core_eco_vt_1.rst); the figures of record are sign-off's.
   The flow's own final report keeps the flow's port budgets (setup
