@@ -83,8 +83,8 @@ at fa71d24; tile_signoff_11 at 5cc5d88; tile_signoff_13 and core_route_7
 (make_stages_1) at 2a7abef; core_eco_13 and core_eco2_10 at ebe4241;
 core_eco_vt_11, core_final_12, core_signoff_14, core_reports_7,
 power_loads_5, ir_levels_7, clock_report_5 and flat_timing_7 at 2e52448;
-core_signoff_15 and ci_8a710ed at 8a710ed; core_eco_vt_12, core_final_13
-and ci_c98acbd at 631d5f5 and c98acbd.
+core_signoff_15 and ci_8a710ed at 8a710ed; core_eco_vt_12 and core_final_13
+at 631d5f5; ci_c98acbd at c98acbd.
 tile_synth_1 and core_synth_1 (below) ran on an uncommitted tree, as their
 rows say. Open targets are marked **open** and listed under "Open".
 
