@@ -34,8 +34,9 @@ Module                      Copies    Role
 ==========================  ========  ============================================================
 
 The reference model ``model/dfc_model.py`` and the case generator
-``model/gen_cases.py`` write ``tests/cases/numerics.hex`` and
-``tests/cases/carry.hex``, which the ``numerics`` run reads.
+``model/gen_cases.py`` write ``tests/cases/numerics.hex``,
+``tests/cases/carry.hex`` and ``tests/cases/rounding.hex``, which the
+``numerics`` run reads.
 
 1.2 Clocks
 ----------
@@ -162,6 +163,48 @@ tie kept, sum one place up    carry out, exact tie with an even fraction
 exponent field 8              a partial sum near 2^-119 entering the next addition
 ============================  =========================================================
 
+The third file, ``rounding.hex``, holds four samples for the rounding
+decisions themselves. Its W has ones for the inputs 0 to 223 in every lane.
+There each partial sum carries up to seven chains as in ``carry.hex``, but the
+product of a chain is drawn so that its addition makes a given decision, and
+the generator asks for each decision of the table below in turn, so each
+comes three times or more. Lanes 0 to 31 have zeros for the inputs 224 to
+255, so their correct result is +0 and a wrong decision in any chain reaches
+their outputs. Lanes 32 to 63 add the same chains and then a pattern of their
+own from the inputs 224 to 255, which hold powers of two: an FP32 value whose
+BF16 rounding is one decision of the second table below. Each sample scales
+the patterns by a power of two of its own, between 2^-60 and 2^60. The samples
+run with ReLU disabled. The generator names each addition of the chains and
+each lane result from the exact values, and it writes no file unless every
+class occurs.
+
+============================  =========================================================
+Class                         Decision
+============================  =========================================================
+FP32, every place             for a sum one place up, in place from an addition, in
+                              place from a subtraction, and one place down: each of the
+                              eight values of the kept last bit, the round bit and the
+                              sticky bit (the OR of the bits below the round bit)
+FP32, sticky bits alone       round bit set and last bit clear, with the dropped bits
+                              below the round bit only one place below the larger
+                              operand's last place, only two places below, or only
+                              three and more places below: each that the place allows
+                              (one place up: all three; in place: the last two; one
+                              place down has only the last, which the table above
+                              holds)
+BF16, every decision          each of the eight values of bit 16, bit 15 and the OR of
+                              bits 14 to 0
+BF16, sticky bits alone       bit 15 set, bit 16 clear, and exactly one of bits 14 to 0
+                              set, for each of the fifteen
+BF16, carry and sign          a fraction of ones rounded up into the exponent, and
+                              negative results rounded up in magnitude
+============================  =========================================================
+
+The classes are defined on the exact sum and its places, not on the adder's
+internal bits. No class asks for the alignment's sticky OR with each of its 24
+input bits set alone; which of those cases can decide a rounding has not been
+worked out.
+
 3 Scoreboard rules
 ==================
 
@@ -264,7 +307,8 @@ The runs are listed below with the review findings they cover
    * - ``numerics``
      - The eight samples of ``tests/cases/numerics.hex`` on its W, the last four
        with ReLU disabled, then the five samples of ``tests/cases/carry.hex``
-       on a slice of ones, with ReLU disabled.
+       on a slice of ones and the four of ``tests/cases/rounding.hex``, each
+       with ReLU disabled.
      - none
      - every result equal to the bench's numerics and to the file
    * - ``reset_clk``
@@ -316,7 +360,9 @@ The runs are listed below with the review findings they cover
 The mutant draws of the top level and of the tile left the survivors below,
 each of which got a better test or is shown to be unreachable from the ports.
 The rounding incrementers are mutated in one lane, so their test runs the same
-additions in every lane.
+additions in every lane. The last two rows are one-line faults outside those
+draws that every test of CI passed at commit e6db539; with ``rounding.hex``
+the ``numerics`` run fails on each (run record bench_rounding_1).
 
 .. list-table::
    :header-rows: 1
@@ -370,6 +416,19 @@ additions in every lane.
      - Not visible at the ports. The result buffer and the descriptor count
        clear together in reset, and results reach the collector only for a
        launched wave, so a present entry always has its descriptor.
+   * - ``dfc_fp32_add`` rounding of a sum one place down with the AND after
+       the round bit turned into an OR, so that a set last or sticky bit
+       rounds up alone
+     - ``numerics``
+     - ``rounding.hex``, sums one place down with the round bit clear and the
+       last or the sticky bit set; lanes 0 to 31 of its first sample then
+       read 0xAB00 where +0 is due
+   * - ``dfc_lane`` BF16 rounding with bit 0 left out of the sticky OR
+     - ``numerics``
+     - ``rounding.hex``, bit 15 set, bit 16 clear and bit 0 the only sticky
+       bit; in its first sample the lanes of 1 + 2^-8 + 2^-23 and of its
+       negative, scaled by that sample's power of two, then read 0x4500 and
+       0xC500 where 0x4501 and 0xC501 are due
 
 5 Commands
 ==========
@@ -382,7 +441,7 @@ replaced by random ones (``--x-assign unique --x-initial unique``).
 Command               Action
 ====================  ===========================================================
 ``make bench``        builds the bench with the RTL and runs every run
-``make cases``        writes both case files in ``tests/cases`` again from the model
+``make cases``        writes the three case files in ``tests/cases`` again from the model
 ``make model-test``   checks the model against the hand-worked values
 ====================  ===========================================================
 

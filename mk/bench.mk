@@ -17,7 +17,7 @@ TB_FILES    := tb/dfc_tb_pkg.sv \
                tb/dfc_tb_apb_master.sv \
                tb/dfc_core_tb.sv
 BENCH_RUNS  := workload idle half_rate single backpressure update numerics reset_clk reset_pclk apb stress
-CASE_FILES  := tests/cases/numerics.hex tests/cases/carry.hex
+CASE_FILES  := tests/cases/numerics.hex tests/cases/carry.hex tests/cases/rounding.hex
 
 .PHONY: bench bench-build cases model-test
 

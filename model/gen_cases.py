@@ -314,6 +314,220 @@ def carry_samples(rng):
 
 
 # ----------------------------------------------------------------------------
+# Rounding decisions
+# ----------------------------------------------------------------------------
+
+# The third file holds the rounding decisions themselves, in the FP32 adder
+# and in the lane's BF16 rounding. Its W has ones for the inputs 0 to 223 in
+# every lane. Lanes 0 to 31 have zeros for the inputs 224 to 255, so they add
+# only the chains of the first 224 inputs, which end at +0 as in the carry
+# file: a wrong rounding decision in any chain leaves its error at the output.
+# Lanes 32 to 63 add the same chains and then a pattern of their own from the
+# inputs 224 to 255, an FP32 value whose BF16 rounding is one decision of the
+# table below. A chain builds a partial sum, adds one product that rounds,
+# and cancels the rounded sum.
+ROUND_SEED = 20263
+ROUND_SAMPLES = 4
+ROUND_CHAIN_INPUTS = 224
+ROUND_SLOTS = CARRY_SLOTS
+ROUND_PLACES = ("right", "level_add", "level_sub", "left")
+
+# Decisions of the adder, named by place of the sum (one place up, in place
+# from an addition or a subtraction, one place down) and by the kept last bit,
+# the round bit and the sticky OR of the bits below it. Where the round bit is
+# set and the last bit is clear the sticky bits decide alone; those cases come
+# again with a single group of dropped bits set, named by its distance below
+# the larger operand's last place: one, two, or three and more places.
+ADD_DECISIONS = (
+    [f"round_{place}_{lsb}{rnd}{sticky}"
+     for place in ROUND_PLACES for lsb in (0, 1) for rnd in (0, 1) for sticky in (0, 1)]
+    + ["round_right_only_1", "round_right_only_2", "round_right_only_far",
+       "round_level_only_2", "round_level_only_far"]
+)
+
+# Decisions of the BF16 rounding of a lane result: every last, round and
+# sticky bit, each of the 15 sticky bits alone under a set round bit and a
+# clear last bit, a carry into the exponent, and a negative result rounded
+# up in magnitude.
+BF16_DECISIONS = (
+    [f"bf16_{lsb}{rnd}{sticky}" for lsb in (0, 1) for rnd in (0, 1) for sticky in (0, 1)]
+    + [f"bf16_only_bit_{k}" for k in range(15)]
+    + ["bf16_carry_to_exponent", "bf16_negative_up"]
+)
+
+round_events = {name: 0 for name in ADD_DECISIONS + BF16_DECISIONS}
+
+
+def add_decision(a, b):
+    """Names of the rounding decision of the FP32 addition a + b, from its exact sum."""
+    if a & 0x7FFFFFFF == 0 or b & 0x7FFFFFFF == 0:
+        return []
+    exponent_a = model.fp32_fields(a)[1]
+    exponent_b = model.fp32_fields(b)[1]
+    if 0xFF in (exponent_a, exponent_b):
+        return []
+    total = abs(model.fp32_exact(a) + model.fp32_exact(b))
+    drop = total.bit_length() - 24
+    if total == 0 or drop <= 0:
+        return []
+    # The larger operand's last place is bit (exponent - 1) of the exact sum.
+    last = max(exponent_a, exponent_b) - 1
+    shift = drop - last
+    if shift not in (1, 0, -1):
+        return []
+    subtract = (a ^ b) >> 31
+    place = {1: "right", 0: "level_sub" if subtract else "level_add", -1: "left"}[shift]
+    lsb = (total >> drop) & 1
+    rnd = (total >> (drop - 1)) & 1
+    below = total & ((1 << (drop - 1)) - 1)
+    names = [f"round_{place}_{lsb}{rnd}{int(below != 0)}"]
+    if rnd and not lsb and below:
+        groups = set()
+        for bit in range(drop - 1):
+            if below >> bit & 1:
+                distance = last - bit
+                groups.add(str(distance) if distance < 3 else "far")
+        if len(groups) == 1:
+            name = f"round_{place.split('_')[0]}_only_{groups.pop()}"
+            if name in round_events:
+                names.append(name)
+    return names
+
+
+def bf16_decision(value):
+    """Names of the BF16 rounding decision of one FP32 lane result."""
+    exponent = (value >> 23) & 0xFF
+    if exponent in (0, 0xFF):
+        return []
+    lower = value & 0xFFFF
+    lsb = (value >> 16) & 1
+    rnd = lower >> 15
+    sticky = lower & 0x7FFF
+    names = [f"bf16_{lsb}{rnd}{int(sticky != 0)}"]
+    if rnd and not lsb and sticky and sticky & (sticky - 1) == 0:
+        names.append(f"bf16_only_bit_{sticky.bit_length() - 1}")
+    up = model.bf16_round(value) != value >> 16
+    if up and (value >> 16) & 0x7F == 0x7F:
+        names.append("bf16_carry_to_exponent")
+    if up and value >> 31:
+        names.append("bf16_negative_up")
+    return names
+
+
+def sparse_bits(rng, width):
+    """Random bits, sparse half the time so that single dropped bits occur."""
+    if rng.random() < 0.5:
+        return rng.getrandbits(width)
+    value = 0
+    for bit in range(width):
+        if rng.random() < 0.12:
+            value |= 1 << bit
+    return value
+
+
+def rounding_chain(rng, exponent, wanted):
+    """A partial sum and one product whose addition makes a wanted decision."""
+    for _ in range(200000):
+        distance = rng.choice([0, 1, 2, 3] + list(range(0, 31)))
+        sign = rng.getrandbits(1)
+        partial = 0x800000 | sparse_bits(rng, 23)
+        product = 0x80 | sparse_bits(rng, 7)
+        if rng.getrandbits(1):
+            partial_exponent, product_exponent = exponent, exponent - distance
+        else:
+            partial_exponent, product_exponent = exponent - distance, exponent
+        if min(partial_exponent, product_exponent) < 30:
+            continue
+        chain = pieces(partial, partial_exponent - 150, sign)
+        chain.append(bf16_of(product, product_exponent - 134, rng.getrandbits(1)))
+        total = 0
+        for value in chain[:-1]:
+            total = model.fp32_add(total, model.bf16_product(value, ONE))
+        names = add_decision(total, model.bf16_product(chain[-1], ONE))
+        if any(name in wanted for name in names):
+            return chain
+    raise RuntimeError(f"no chain found for {sorted(wanted)}")
+
+
+def bf16_patterns():
+    """The FP32 value of each pattern lane, as the sign and the fraction of a
+    value in [1, 2); every sample scales them by a power of two of its own."""
+    patterns = []
+    for lsb in (0, 1):
+        for rnd in (0, 1):
+            for sticky in (0, 1):
+                patterns.append((0, (lsb << 16) | (rnd << 15) | sticky))
+    for k in range(15):
+        patterns.append((0, (1 << 15) | (1 << k)))
+    patterns += [(0, 0x7F0000 | 0x8000), (0, 0x7F0000 | 0x8001),
+                 (0, 0x7F0000 | 0x0001), (0, 0x7F0000)]
+    patterns += [(1, 0x8001), (1, 0x8000), (1, 0x18000), (1, 0x0080), (1, 0x10001)]
+    assert len(patterns) == model.LANES - 32
+    return patterns
+
+
+def pattern_terms(sign, fraction):
+    """Powers of two that add up to the pattern, as (sign, places below 1.0)."""
+    return [(sign, 0)] + [(sign, 23 - bit) for bit in range(23) if fraction >> bit & 1]
+
+
+def rounding_samples(rng):
+    """The W of the third file and its samples."""
+    patterns = bf16_patterns()
+    terms = sorted({term for pattern in patterns for term in pattern_terms(*pattern)},
+                   key=lambda term: (term[1], term[0]))
+    assert len(terms) <= model.INPUTS - ROUND_CHAIN_INPUTS
+    position = {term: ROUND_CHAIN_INPUTS + n for n, term in enumerate(terms)}
+
+    weights = [[ONE] * ROUND_CHAIN_INPUTS + [0] * (model.INPUTS - ROUND_CHAIN_INPUTS)
+               for _ in range(model.LANES)]
+    for lane, pattern in enumerate(patterns, start=32):
+        for term in pattern_terms(*pattern):
+            weights[lane][position[term]] = ONE
+
+    # Each decision is asked for in turn, so every one comes several times.
+    order = list(ADD_DECISIONS)
+    samples = []
+    per_column = ROUND_CHAIN_INPUTS // 4
+    for number in range(ROUND_SAMPLES):
+        x = [0] * model.INPUTS
+        for k in range(4):
+            column = []
+            for base in ROUND_SLOTS:
+                exponent = base + rng.randint(-3, 3)
+                wanted = {order[0]}
+                chain = rounding_chain(rng, exponent, wanted)
+                chain = closed(chain)
+                if len(column) + len(chain) > per_column:
+                    break
+                column += chain
+                order = order[1:] + order[:1]
+            for m, value in enumerate(column):
+                x[4 * m + k] = value
+        scale = rng.randint(-60, 60)
+        for (sign, below), n in position.items():
+            x[n] = bf16(sign, 127 + scale - below, 0)
+        dy = [random_value(rng, 116, 130) for _ in range(model.LANES)]
+        samples.append((x, dy))
+    return weights, samples
+
+
+def count_roundings(weights, samples):
+    """Walk the forward waves of the file and name every decision met."""
+    for x, _ in samples:
+        partial = [0, 0, 0, 0]
+        for n in range(ROUND_CHAIN_INPUTS):
+            product = model.bf16_product(x[n], ONE)
+            k = n % 4
+            for name in add_decision(partial[k], product):
+                round_events[name] += 1
+            partial[k] = model.fp32_add(partial[k], product)
+        for lane in range(model.LANES):
+            for name in bf16_decision(model.lane_sum(x, weights[lane])):
+                round_events[name] += 1
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -357,18 +571,29 @@ def main():
     ones = [[ONE] * model.INPUTS for _ in range(model.LANES)]
     carry_lines = file_lines(CARRY_SEED, ones, carry_samples(carry_rng), [0] * CARRY_SAMPLES)
 
+    # The model's own counts are read before the rounding file adds to them.
     missing = [name for name in REQUIRED_EVENTS if model.events[name] == 0]
     missing += [name for name in CARRY_EVENTS if carry_events[name] == 0]
     for name in REQUIRED_EVENTS:
         print(f"{name:22s} {model.events[name]}")
     for name in CARRY_EVENTS:
         print(f"{name:22s} {carry_events[name]}")
+
+    round_rng = random.Random(ROUND_SEED)
+    round_weights, round_samples = rounding_samples(round_rng)
+    count_roundings(round_weights, round_samples)
+    round_lines = file_lines(ROUND_SEED, round_weights, round_samples, [0] * ROUND_SAMPLES)
+    missing += [name for name, count in round_events.items() if count == 0]
+    for name, count in round_events.items():
+        print(f"{name:22s} {count}")
+
     if missing:
         print("gen_cases: vectors miss " + ", ".join(missing), file=sys.stderr)
         return 1
 
     os.makedirs(folder, exist_ok=True)
-    for name, lines in (("numerics.hex", corner_lines), ("carry.hex", carry_lines)):
+    for name, lines in (("numerics.hex", corner_lines), ("carry.hex", carry_lines),
+                        ("rounding.hex", round_lines)):
         with open(os.path.join(folder, name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
     return 0

@@ -25,6 +25,8 @@ module dfc_core_tb;
   localparam int    NUMERICS_SAMPLES  = 8;
   localparam string CARRY_FILE        = "tests/cases/carry.hex";
   localparam int    CARRY_SAMPLES     = 5;
+  localparam string ROUNDING_FILE     = "tests/cases/rounding.hex";
+  localparam int    ROUNDING_SAMPLES  = 4;
   localparam int    NUMERICS_WORDS    = 16384 + NUMERICS_SAMPLES * 640 + NUMERICS_SAMPLES;
 
   // Release of each neighbour relative to the core after a region reset, in
@@ -1004,10 +1006,12 @@ module dfc_core_tb;
     wait_results(STALL_CYCLES);
   endtask
 
-  // The corner file, then the rounding carries on a slice of ones
+  // The corner file, the rounding carries on a slice of ones, then the
+  // rounding decisions of the adder and of the BF16 rounding
   task automatic run_numerics();
     run_case_file(NUMERICS_FILE, NUMERICS_SAMPLES);
     run_case_file(CARRY_FILE, CARRY_SAMPLES);
+    run_case_file(ROUNDING_FILE, ROUNDING_SAMPLES);
   endtask
 
   task automatic run_apb();
