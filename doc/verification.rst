@@ -517,23 +517,25 @@ are in ``runs/``.
 7 Run time
 ==========
 
-The eleven runs take about 28 s together in Verilator 5.046 on one thread,
-against the specification's 40 s, after a build of about 2 minutes. The times
-below are from one ``make bench`` on a machine shared with two mutant checks.
+The eleven runs take about 14 s together in Verilator 5.046 on one thread,
+against the specification's 40 s, after a build of under a minute on eight
+threads. The times below are from one ``make bench`` on an otherwise idle
+machine (run record bench_rounding_1); an earlier run on a machine shared with
+two mutant checks took about 28 s in all.
 
 ================  ==========  ==========
 Run               ``clk``     Wall time
                   cycles
 ================  ==========  ==========
-``workload``      21,948      3.6 s
-``idle``          11,622      1.0 s
-``half_rate``     17,342      1.9 s
-``single``        9,473       1.1 s
-``backpressure``  18,697      2.0 s
-``update``        15,547      2.5 s
-``numerics``      24,490      4.7 s
-``reset_clk``     14,709      2.2 s
-``reset_pclk``    12,083      1.8 s
-``apb``           17,398      2.4 s
-``stress``        27,460      4.5 s
+``workload``      21,948      1.8 s
+``idle``          11,622      0.7 s
+``half_rate``     17,342      1.2 s
+``single``        9,473       0.6 s
+``backpressure``  18,697      1.3 s
+``update``        15,547      1.1 s
+``numerics``      35,086      2.4 s
+``reset_clk``     14,709      1.0 s
+``reset_pclk``    12,083      0.8 s
+``apb``           17,398      1.1 s
+``stress``        27,460      2.1 s
 ================  ==========  ==========

@@ -46,7 +46,11 @@ round were run by their own targets at commit 2e52448 (`make core-vt`,
 `make signoff`'s last two steps), not as one `make signoff`. The table
 below gives the state of each target; the open items are listed in
 `signoff/pending` and under "Open" below. The RTL is frozen at commit
-ab555d4 (`runs/rtl_freeze.rst`).
+ab555d4 (`runs/rtl_freeze.rst`). Since commit ce8e52b the bench's
+`numerics` run also reads a case file of rounding decisions
+(`tests/cases/rounding.hex`); the bench, coverage and mutant checks pass
+with it at both levels (bench_rounding_1), but the sign-off runs named
+above, and their gate-level simulation of the bench, ran before it.
 
 ## Targets against measured results
 
@@ -75,7 +79,7 @@ run's commit and the records are in `runs/`.
 | Slew and capacitance limits (sign-off `electrical`) | Liberty's and the SDC's, 0.32 ns slew | met (tile_signoff_6) | met: `electrical` passes, worst slew 309.2 ps at SS (core_signoff_14) |
 | Clock-pin slew at TT (sign-off `clocks`) | at most 60 ps | met (tile_signoff_6) | **open**: 280.0 ps, 978 of 14,736 flop clock pins over (core_signoff_14) |
 | Port-register skew (sign-off `clocks`) | within 5% of the period (44.45 ps) of the mean, every corner | met (tile_signoff_6) | **open**: 156.8 ps at SS (223 of 456 over), 137.2 ps at TT, 127.4 ps at FF (core_signoff_14) |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d; the same shares in core_signoff_14) |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 28/30 and 19/20; lines 100%, branches 98.9% (ci_fc7139d; the same with the rounding case file, bench_rounding_1) | 30/30 and 18/20; lines 99.6%, branches 99.0% (ci_fc7139d; the same shares in core_signoff_14 and bench_rounding_1) |
 
 Commits of the runs named above (from `runs/table.csv`): tile_signoff_3 at
 ec3d665; tile_checks_1 at ae35d60; ci_fc7139d at fc7139d; tile_signoff_6
@@ -84,7 +88,7 @@ at fa71d24; tile_signoff_11 at 5cc5d88; tile_signoff_13 and core_route_7
 core_eco_vt_11, core_final_12, core_signoff_14, core_reports_7,
 power_loads_5, ir_levels_7, clock_report_5 and flat_timing_7 at 2e52448;
 core_signoff_15 and ci_8a710ed at 8a710ed; core_eco_vt_12 and core_final_13
-at 631d5f5; ci_c98acbd at c98acbd.
+at 631d5f5; ci_c98acbd at c98acbd; bench_rounding_1 at ce8e52b.
 tile_synth_1 and core_synth_1 (below) ran on an uncommitted tree, as their
 rows say. Open targets are marked **open** and listed under "Open".
 
@@ -186,6 +190,14 @@ Each miss stands in `signoff/pending` with its figure. In short:
   outputs (doc/links.rst). The layout skews those two gates' clocks to meet it
   (specification, section 9.1). The ECO swapped both gates to SLVT, whose
   setup time is shorter, and sign-off reads them as met (core_signoff_14).
+- The gate-level simulation of the bench on the final netlists (sign-off
+  `gatesim`) has not run with the rounding case file: the last sign-off
+  runs (core_signoff_14 and 15, tile_signoff_13) are older than it, and
+  the layouts were not rebuilt for it (bench_rounding_1).
+- The rounding case file's classes are defined on the exact sum. No class
+  sets each of the 24 bits that enter the adder's alignment sticky OR
+  alone, and which of those cases can decide a rounding has not been
+  worked out (doc/verification.rst, section 2).
 - Surviving mutants whose effect cannot reach the ports are listed with their
   reasons in doc/verification.rst.
 - The tile's `test_mode` input is declared for the scan interface and not read
