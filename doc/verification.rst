@@ -361,8 +361,7 @@ The mutant draws of the top level and of the tile left the survivors below,
 each of which got a better test or is shown to be unreachable from the ports.
 The rounding incrementers are mutated in one lane, so their test runs the same
 additions in every lane. The last two rows are one-line faults outside those
-draws that every test of CI passed at commit e6db539; with ``rounding.hex``
-the ``numerics`` run fails on each (run record bench_rounding_1).
+draws; the ``numerics`` run fails on each (run record bench_rounding_1).
 
 .. list-table::
    :header-rows: 1

@@ -46,11 +46,11 @@ round were run by their own targets at commit 2e52448 (`make core-vt`,
 `make signoff`'s last two steps), not as one `make signoff`. The table
 below gives the state of each target; the open items are listed in
 `signoff/pending` and under "Open" below. The RTL is frozen at commit
-ab555d4 (`runs/rtl_freeze.rst`). Since commit ce8e52b the bench's
-`numerics` run also reads a case file of rounding decisions
-(`tests/cases/rounding.hex`); the bench, coverage and mutant checks pass
-with it at both levels (bench_rounding_1), but the sign-off runs named
-above, and their gate-level simulation of the bench, ran before it.
+ab555d4 (`runs/rtl_freeze.rst`). The bench's `numerics` run reads a
+case file of rounding decisions (`tests/cases/rounding.hex`, commit
+ce8e52b) that is newer than the sign-off runs named above and their
+gate-level simulation of the bench; the bench, coverage and mutant
+checks pass with it at both levels (bench_rounding_1).
 
 ## Targets against measured results
 
