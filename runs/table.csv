@@ -203,3 +203,4 @@ core_eco_vt_12,2026-12-25,631d5f5,dfc_core,threshold-voltage ECO again after its
 core_final_13,2026-12-25,631d5f5,dfc_core,final of core_eco_vt_12: DEF and netlist identical to core_final_12; GDS differs only in date stamps,-3.34,-3.34,-1.49,,,,
 ci_c98acbd,2026-12-25,c98acbd,both,CI from a clean clone with an empty HOME: passed (17 min 20 s),,,,,,,
 bench_rounding_1,2026-12-26,ce8e52b,both,bench: third case file rounding.hex; all eleven runs pass; make function passes at both levels (mutants 28/30 19/20 tile; 30/30 18/20 top); the two CI-surviving rounding faults fail the numerics run,,,,,,,
+ci_a6e3aa2,2026-12-26,a6e3aa2,both,CI from a clean clone with an empty HOME: passed (20 min 11 s),,,,,,,

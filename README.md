@@ -88,7 +88,8 @@ at fa71d24; tile_signoff_11 at 5cc5d88; tile_signoff_13 and core_route_7
 core_eco_vt_11, core_final_12, core_signoff_14, core_reports_7,
 power_loads_5, ir_levels_7, clock_report_5 and flat_timing_7 at 2e52448;
 core_signoff_15 and ci_8a710ed at 8a710ed; core_eco_vt_12 and core_final_13
-at 631d5f5; ci_c98acbd at c98acbd; bench_rounding_1 at ce8e52b.
+at 631d5f5; ci_c98acbd at c98acbd; bench_rounding_1 at ce8e52b;
+ci_a6e3aa2 at a6e3aa2.
 tile_synth_1 and core_synth_1 (below) ran on an uncommitted tree, as their
 rows say. Open targets are marked **open** and listed under "Open".
 
@@ -240,8 +241,9 @@ check on the placed tile and on a broken copy; and `signoff run --early` on
 the placed tile and on the top's synthesized netlist. `.ci/run` calls it. A
 run from a clean clone of commit 7ae212e with an empty HOME took 18 min 4 s
 on this machine (ci_7ae212e); from a clean clone of commit 8a710ed, beside
-a sign-off run, 17 min 45 s (ci_8a710ed), and of commit c98acbd, 17 min
-20 s (ci_c98acbd).
+a sign-off run, 17 min 45 s (ci_8a710ed), of commit c98acbd, 17 min
+20 s (ci_c98acbd), and of commit a6e3aa2, with the rounding case file,
+20 min 11 s (ci_a6e3aa2).
 
 ## Other targets
 
